@@ -1,0 +1,25 @@
+module txs_estimator (
+  input  logic         div4_clk,
+  input  logic         rst_div4,
+  input  logic         rst_core_div4,
+  output logic         sched_out_valid,
+  output logic [63:0]  sched_out_data,
+  output logic         sched_out_last,
+  output logic         sched_out_swap_done,
+  input  logic         sched_in_valid,
+  input  logic [63:0]  sched_in_data,
+  input  logic         sched_in_first,
+  output logic         est_req,
+  output logic [7:0]   est_dest,
+  input  logic         vis_done,
+  input  logic [63:0]  vis_arrivals,
+  output logic         tbl_wr_valid,
+  output logic [7:0]   tbl_wr_addr,
+  output logic [127:0] tbl_wr_data,
+  output logic         tbl_load_done,
+  input  logic         swap_pending,
+  input  logic         tbl_swap_toggle,
+  output logic [15:0]  refused_loads,
+  output logic [15:0]  epoch_count
+);
+endmodule
