@@ -1,0 +1,164 @@
+Sayama-TXS design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults they could
+show. R1 to R13 came from that review, R14 to R17 from a second reading of
+the plan. Each row names the test or run that covers it; a row whose test has
+not passed yet says so under Status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight cells a slot, a 32-cycle guard and a packet-buffer latency of 16:
+       the eighth cell of the next slot can only be requested after its
+       position is read, and a CRC in the header would be final about 17
+       cycles after the header is due.
+     - high
+     - CRC-32 moved to a trailer word over header and cells; each position is
+       requested well ahead of the read of the cell it replaces.
+     - bench row R1 (covers run) at PB_LATENCY 16 and 2 with the check word
+       verified
+   * - R2
+     - An enqueue accepted in the frame of a write-back reached the plane
+       after the write-back snapshot and was lost.
+     - high
+     - Forwarding tied to the frame: lookup at phase 0, applied by phase 2,
+       snapshot at the end of phase 2, release at phase 3.
+     - bank pipeline model; bench row R2 with an enqueue in every phase of a
+       write-back frame
+   * - R3
+     - An enqueue to the next slot's destination at the start of the guard was
+       counted only at the fetch, about 30 core cycles later, against a bound
+       of four clk_div2 cycles.
+     - high
+     - The new owner collects updates from the first guard cycle in increment
+       registers that are added at the fetch.
+     - bench row R3 with a port-level assertion of the four-cycle bound;
+       ownership model
+   * - R4
+     - A destination granted to two planes in one slot left the second plane
+       empty, capping a hot destination at one plane's rate.
+     - high
+     - The lowest co-granted plane owns the words and serves the picks of the
+       others; only the owner fetches and writes back.
+     - ownership model with a co-grant; bench cogrant run with one destination
+       on all eight planes
+   * - R5
+     - Core registers at a 380 ps mean and divided registers at 450 ps put the
+       crossing registers 70 ps apart, over the 60 ps target.
+     - high
+     - Crossing core registers and macros on a late branch near 400 to 415 ps,
+       divided registers 420 to 470 ps, derived in the clock plan.
+     - own insertion and skew script on the routed layout at every corner
+   * - R6
+     - The throughput figure counted header and cell words, which an empty or
+       corrupt slot also fills, so it could not fail.
+     - high
+     - plane_gbps counts only scoreboard-matched cell bits over the cell-word
+       time.
+     - bench workload run; a mutant that drops a cell lowers the figure
+   * - R7
+     - The shipped macro models OR the write data into the array, so 3 then 4
+       reads back 7.
+     - high
+     - Own models of the three macros with the LEF's pins and replacing writes.
+     - macro model test (write 3, write 4, read 4); every bench run
+   * - R8
+     - With M6 and M8 both horizontal and no M7 straps, the top straps could
+       not reach the lower grid, and reserved M7 over the staging columns fed
+       12 mW sideways on M6.
+     - high
+     - M7 straps in the block's two thirds, reserved bands between them and
+       off the staging macros, IR estimate in the plan.
+     - sign-off grid and IR checks; own floorplan check of the reserved share
+   * - R9
+     - Table loads one epoch apart overwrote the shadow table while its swap
+       was pending, and a load near slot 255 wrote the table being read.
+     - medium
+     - A load is refused and counted while a swap is pending; swap-done on the
+       output; only the shadow table is ever written.
+     - bench row R9: two loads within one frame, a swap on the last slot
+   * - R10
+     - A synchronous reset of the divider stopped the divided clocks, so a
+       div2 handshake froze with enq_ready high and lost descriptors.
+     - high
+     - The divider has no functional reset; div2 outputs are held low under a
+       synchronized core reset too.
+     - bench resets run: each reset alone in mid-traffic, all at minimum length
+   * - R11
+     - After a reset an enqueue read an unwritten bank word and the sequencer a
+       never-loaded table.
+     - high
+     - A zero sweep of the banks before enq_ready rises; a table-valid bit and
+       empty slots until the first swap.
+     - four-state simulation script; access in the first cycle after each reset
+   * - R12
+     - div_align sampled at phase 2 in mid-traffic shortened a clk_div4 cycle
+       and dropped a bank write.
+     - high
+     - div_align acts only while all three resets are asserted; otherwise a
+       mismatch sets a sticky status bit.
+     - bench align run: in reset and out of phase in mid-traffic
+   * - R13
+     - A guard starting on phase 3 left seven phase-3 cycles for eight
+       write-backs, and a 300-cycle guard with one cell a slot let the
+       estimator visit only 207 of 256 destinations.
+     - medium
+     - The first eight phase-2 and phase-3 cycles of every guard are reserved;
+       the estimator uses all others, long guards included.
+     - bench row R13: guards on each phase; estimator run with a long-guard
+       epoch of 1,024 estimates
+   * - R14
+     - Two planes granted one destination: with one cell waiting at the first
+       pick and two arriving later, or with all three waiting, the lanes carry
+       the same slot numbers, counts and classes, so the receiver cannot put
+       the cells back in order.
+     - high
+     - Picks for co-granted planes fall in order of position, then plane, in
+       windows two cycles apart, so requests for one VOQ never share a cycle;
+       a plane's cells fill positions from 0 without gaps; the header carries
+       the position map and the class of each position.
+     - bench cogrant run, both orders, reordered as a receiver would
+   * - R15
+     - With a 32-cycle guard and a packet-buffer latency of 16, the first pick
+       of the next slot fell before five of the eight fetches, so those planes
+       picked from stale words.
+     - high
+     - Picks start after the guard, when every fetch and handover is done;
+       the effective guard grows with the latency where slots are short.
+     - bench rows R1 and R3; configuration test at one cell a slot and
+       PB_LATENCY 16
+   * - R16
+     - The asynchronous assertion of a synchronizer output reached registers
+       as data at any point of the cycle, so part of a domain could see the
+       reset one edge later than the rest, and a descriptor could be captured
+       with enq_ready seen low.
+     - high
+     - Two plain flip-flops follow each synchronizer on the same clock, and
+       every synchronous reset and port gating of the domain comes from the
+       last one.
+     - sign-off crossings check (reset scheme); bench resets run asserting each
+       reset in each core cycle of a frame
+   * - R17
+     - A core reset alone forced rvalid and bvalid low before their handshake,
+       so an accepted AXI4-Lite access lost its response and the master hung.
+     - high
+     - During a core reset only the ready outputs are held low; owed responses
+       stay valid until taken, and accesses that need the core domain end with
+       SLVERR.
+     - bench resets run: AXI read and write held across a core reset
+
+
+Status
+------
+
+The covering tests are listed above; which of them pass on the current
+design, and with which figures, is recorded in the runs table.
