@@ -226,7 +226,9 @@ The sequencer runs slots back to back from the end of the core reset. A slot
 of ``G`` guard cycles and ``N`` cells lasts ``L = G + 2 + 16*N`` core cycles.
 ``CONFIG`` is taken at the first guard cycle of slot s and sets ``G`` and
 ``N`` of slot s+1, the slot staged during slot s. The first slot after the
-core reset takes ``CONFIG`` as it stands at the end of the reset. ``N`` is
+core reset takes ``CONFIG`` as it stands at the end of the reset, with ``M``
+equal to its own cell count, and has slot number 0 and sequence number 0.
+``N`` is
 ``CONFIG.cells_per_slot``, where 0 and values above 8 count as 8. ``G`` is
 the effective guard, the largest of ``CONFIG.guard_cycles``, 32 and
 ``2*PB_LATENCY + 50 - 16*M``, where ``M`` is the smaller of the two slots'
@@ -262,7 +264,8 @@ N). All planes start their slots on the same core cycle. During a core reset
 every lane is idle.
 
 A cell's 16 words are its eight 128-bit beats as returned by the packet
-buffer, each beat as two words, bits [63:0] first.
+buffer, each beat as two words, bits [63:0] first. A slot with no cells
+(n = 0) has destination 0 and position map 0 in its header.
 
 Header word:
 
@@ -464,10 +467,16 @@ Register writes take effect in the core domain by the second core cycle after
 the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used
 as they stand at each pick and visit.
 
-The read-only registers other than ID and the core-domain fields of STATUS
-come from the core and div4 domains. A read of one of them, or a write of 1
-to ``align_mismatch``, that is taken while the core reset is asserted gets
-SLVERR and reads 0.
+The read-only registers other than ID come from the core and div4 domains.
+An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
+response is formed while the core reset is asserted gets SLVERR and reads 0.
+Since the ready outputs are low during the core reset, this happens only to an
+access accepted in the last cycles before the reset reaches the div2 domain,
+and either response is correct there.
+
+The counters, LAST_DESC, SLOT_COUNT and ``active_table`` read 0 after the
+reset of the domain that holds them: LAST_DESC the div2 reset, REFUSED_LOADS
+and EPOCH_COUNT the div4 or the core reset, the others the core reset.
 
 ``awready``, ``wready`` and ``arready`` are low while the core or the div2
 reset is asserted. An accepted write is answered with ``bvalid``, an accepted

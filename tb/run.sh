@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Runs every bench test in Verilator, and with --poppy also in the four-state
+# simulator. Usage: tb/run.sh [--poppy] [BUILD_DIR]
+set -u
+cd "$(dirname "$0")/.."
+
+poppy=0
+if [ "${1:-}" = "--poppy" ]; then
+  poppy=1
+  shift
+fi
+build="${1:-/var/cache/sayama/work/bench}"
+mkdir -p "$build"
+
+period=0.8333
+runs=(
+  "+test=workload +seed=1"
+  "+test=covers +seed=2"
+  "+test=cogrant +seed=3"
+  "+test=resets +seed=4"
+  "+test=align +seed=5"
+  "+test=estimator +seed=6"
+  "+test=registers +seed=7"
+  "+test=config +seed=8"
+)
+
+# kit cells that the RTL instantiates
+cells=()
+for f in "${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}"/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v; do
+  [ -f "$f" ] && cells+=(-v "$f")
+done
+
+passed=0
+failed=0
+
+judge() {
+  local name="$1" log="$2" rc="$3" took="${4:-}"
+  if [ "$rc" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] &&
+     ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+    echo "PASS $name$took"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name$took ($(grep -m 1 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' "$log" || echo "exit $rc"))"
+    failed=$((failed + 1))
+  fi
+}
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module txs_tb -f tb/files.f "${cells[@]}" --Mdir "$build/verilator" -o txs_tb \
+  > "$build/verilator_build.log" 2>&1
+if [ $? -ne 0 ]; then
+  echo "FAIL verilator build (see $build/verilator_build.log)"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+for args in "${runs[@]}"; do
+  name="verilator ${args//+/}"
+  log="$build/$(echo "$args" | tr -c 'a-z0-9=' '_').verilator.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/verilator/txs_tb" $args +period_ns=$period > "$log" 2>&1
+  rc=$?
+  judge "$name" "$log" "$rc" "$(printf ' %.1f s' "$(echo "$(date +%s.%N) - $start" | bc)")"
+done
+
+if [ "$poppy" -eq 1 ]; then
+  for args in "${runs[@]}"; do
+    name="poppy ${args//+/}"
+    log="$build/$(echo "$args" | tr -c 'a-z0-9=' '_').poppy.log"
+    seed=$(echo "$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+    # shellcheck disable=SC2086
+    poppy sim -f tb/files.f "${cells[@]}" --timescale 1ns/1ps --top txs_tb --seed "${seed:-1}" \
+      $args +period_ns=$period > "$log" 2>&1
+    judge "$name" "$log" $?
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
