@@ -18,27 +18,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_div2_n", "active": "low", "sync": false},
-    {"port": "rst_div4_n", "active": "low", "sync": false}
+    {
+      "port": "rst_div2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_div4_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "txs_tb",
-    "files": ["model/txs_model_pkg.sv", "tb/txs_tb.sv"],
+    "files": [
+      "model/txs_model_pkg.sv",
+      "tb/txs_tb_covers.sv",
+      "tb/txs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=covers +seed=2",
+      "+test=cogrant +seed=3",
+      "+test=resets +seed=4",
+      "+test=align +seed=5",
+      "+test=estimator +seed=6",
+      "+test=registers +seed=7",
+      "+test=config +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/txs_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sayama_txs_func.sdc"]},
-  "goal": {"figure": "bench_plane_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sayama_txs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_plane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
