@@ -176,6 +176,13 @@ HANDOVER drives the bus in its write-back slot, and the new owner has
 ``ld_bus`` in that cycle. A plane whose ``own_src`` is FETCH gets
 ``mnt_rd_en`` in its fetch slot and ``ld_bank`` in the cycle after.
 
+The load can therefore come after ``slot_switch``: with a 32-cycle guard that
+starts on phase 3, plane 7 reads in cycle 31 and loads in cycle 32, the
+header cycle. A set that waits for its fetch keeps collecting increments
+across ``slot_switch`` and takes the load whenever ``ld_bank`` comes. The
+first pick that needs it is in the plane's own window, at cycle G + 14 or
+later. The bank pipeline model found this case.
+
 Tables: ``tbl_wr_*`` and ``tbl_load_done`` come from div4 registers that hold
 for one frame; the sequencer writes the shadow table and sets
 ``swap_pending`` at phase 1 of that frame. ``tbl_swap_toggle`` changes at each
