@@ -193,9 +193,11 @@ Plane engine (``txs_plane``, core and div2)
 -------------------------------------------
 
 Each plane has two sets of words, *current* and *next*, each with a
-destination tag. It claims an update or a visit whose destination matches
-its current set before release, its next set once loaded, or its next set
-while ``own_src`` is FETCH and the load has not happened (the increments).
+destination tag. It claims an update whose destination matches its current
+set before release, its next set once loaded, or its next set while
+``own_src`` is FETCH and the load has not happened (the increments). It claims
+a visit only for a set that holds words, never for one that collects
+increments; the reserved slots keep visits away from every collecting set.
 ``words`` is the current set; ``arrivals`` the claimed set's arrivals.
 
 In the pick window of plane j, the plane with index ``pick_owner`` serves the
