@@ -40,4 +40,247 @@ module txs_enqueue
   output logic [DEST_WORDS_BITS-1:0]          mnt_bus_words,
   output logic [DEST_WORDS_BITS-1:0]          mnt_rd_words
 );
+
+  localparam int P = NUM_PLANES;
+
+  // intake
+  logic accept;
+  logic accepted;
+  logic intake_open;
+  logic desc_enable;
+  logic desc_clk;
+
+  assign enq_ready = intake_open && !accepted && !rst_div2 && !rst_core_div2;
+  assign accept = enq_valid && enq_ready;
+
+  // These need no reset, because accept is low in either reset and
+  // sweep_done is cleared by the core reset.
+  always_ff @(posedge div2_clk) begin
+    intake_open <= sweep_done;
+    accepted <= accept;
+  end
+
+  // the gate also opens in the div2 reset so that the register is cleared
+  assign desc_enable = accept || rst_div2;
+
+  txs_clock_gate u_desc_gate (
+    .clk        (div2_clk),
+    .enable     (desc_enable),
+    .test_enable(scan_en),
+    .gclk       (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    if (rst_div2) begin
+      last_desc <= '0;
+    end else begin
+      last_desc <= enq_desc;
+    end
+  end
+
+  // lookup
+  // The fields are copied at the div2 edge that ends the cycle after the
+  // acceptance, which is the end of phase 1 for an acceptance at phase 0.
+  // Waiting for the end of phase 3 would lose them to a div2 reset that
+  // clears last_desc at the edge in between.
+  logic early_accept;
+  logic update_write;
+
+  always_ff @(posedge core_clk) begin
+    if (frame_phase == 2'd1) begin
+      early_accept <= accepted;
+    end
+    if (frame_phase[0] && accepted) begin
+      upd_dest <= last_desc[9:2];
+      upd_class <= last_desc[1:0];
+      upd_cells <= {~|last_desc[16:10], last_desc[16:10]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      upd_valid <= 1'b0;
+      update_write <= 1'b0;
+    end else begin
+      upd_valid <= (frame_phase == 2'd3) && (early_accept || accepted);
+      update_write <= upd_valid && !(|upd_claim);
+    end
+  end
+
+  // sweep
+  logic [7:0] sweep_count;
+  logic       sweep_active;
+
+  assign sweep_active = !sweep_done && !rst_core;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      sweep_count <= 8'd0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 8'd1;
+      sweep_done <= sweep_count == 8'hff;
+    end
+  end
+
+  // visit
+  logic         visit_active;
+  logic [P-1:0] visit_claim;
+  logic         visit_claimed;
+
+  assign vis_valid = (frame_phase == 2'd2) && est_req && sweep_done && !mnt_rd_en && !mnt_rsv_rd && !mnt_rsv_wr_next;
+  assign vis_dest = est_dest;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      visit_active <= 1'b0;
+    end else begin
+      visit_active <= vis_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    visit_claim <= vis_claim;
+  end
+
+  assign visit_claimed = |visit_claim;
+  assign vis_done = visit_active;
+
+  // write-back bus
+  always_comb begin
+    mnt_bus_words = '0;
+    for (int p = 0; p < P; p++) begin
+      if (mnt_bus_sel == 3'(p)) begin
+        mnt_bus_words = plane_words[DEST_WORDS_BITS*p +: DEST_WORDS_BITS];
+      end
+    end
+  end
+
+  // bank controls, one address for all four banks
+  logic [7:0] bank_addr;
+  logic [7:0] maintenance_dest;
+  logic       bank_we;
+  logic       shared_ce;
+  logic       select_increment;
+  logic       select_bus;
+  logic       select_decay;
+
+  assign maintenance_dest = mnt_rd_en ? mnt_rd_dest : (mnt_wr_en ? mnt_wr_dest : est_dest);
+
+  always_comb begin
+    if (!sweep_done) begin
+      bank_addr = sweep_count;
+    end else if (frame_phase[1]) begin
+      bank_addr = maintenance_dest;
+    end else begin
+      bank_addr = upd_dest;
+    end
+  end
+
+  assign bank_we = !sweep_done || frame_phase[0];
+  assign shared_ce = sweep_active || mnt_rd_en || vis_valid || mnt_wr_en || (visit_active && !visit_claimed);
+
+  // the selects come from registers, which keeps the increment one gate from the macro
+  assign select_increment = sweep_done && !frame_phase[1];
+  assign select_bus = sweep_done && frame_phase[1] && mnt_wr_en;
+  assign select_decay = sweep_done && frame_phase[1] && !mnt_wr_en;
+
+  // banks
+  logic [CLASSES-1:0] bank_ce;
+  logic [63:0]        bank_rdata [CLASSES];
+  logic [63:0]        bank_wdata [CLASSES];
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_bank
+    logic [23:0] occupancy;
+    logic [15:0] arrivals;
+    logic [7:0]  deficit;
+    logic [23:0] occupancy_sum;
+    logic [16:0] arrivals_sum;
+    logic [15:0] arrivals_increment;
+    logic [15:0] arrivals_decay;
+    logic [63:0] increment_word;
+    logic [63:0] decay_word;
+    logic [63:0] bus_word;
+
+    assign occupancy = bank_rdata[c][OCC_LSB +: OCC_BITS];
+    assign arrivals = bank_rdata[c][ARR_LSB +: ARR_BITS];
+    assign deficit = bank_rdata[c][DEF_LSB +: DEF_BITS];
+
+    // read-modify-write in phase 1
+    assign occupancy_sum = occupancy + {16'd0, upd_cells};
+    assign arrivals_sum = {1'b0, arrivals} + {9'd0, upd_cells};
+    assign arrivals_increment = arrivals_sum[16] ? 16'hffff : arrivals_sum[15:0];
+    assign increment_word = {16'd0, deficit, arrivals_increment, occupancy_sum};
+
+    // a shift of 0 gives 0 without a special case
+    assign arrivals_decay = arrivals - (arrivals >> cfg_decay_shift);
+    assign decay_word = {16'd0, deficit, arrivals_decay, occupancy};
+
+    assign bus_word = {16'd0, mnt_bus_words[VOQ_BITS*c +: VOQ_BITS]};
+
+    assign bank_wdata[c] = ({64{select_increment}} & increment_word) | ({64{select_bus}} & bus_word) | ({64{select_decay}} & decay_word);
+    assign bank_ce[c] = shared_ce || ((upd_valid || update_write) && (upd_class == 2'(c)));
+
+    assign mnt_rd_words[VOQ_BITS*c +: VOQ_BITS] = bank_rdata[c][VOQ_BITS-1:0];
+
+    txs_sram_256x64 u_bank (
+      .clk  (core_clk),
+      .ce   (bank_ce[c]),
+      .we   (bank_we),
+      .addr (bank_addr),
+      .wdata(bank_wdata[c]),
+      .rdata(bank_rdata[c])
+    );
+  end
+
+  // visit estimates
+  logic [63:0] claimed_arrivals;
+  logic [63:0] bank_arrivals;
+
+  always_comb begin
+    claimed_arrivals = '0;
+    for (int p = 0; p < P; p++) begin
+      claimed_arrivals = claimed_arrivals | ({64{visit_claim[p]}} & plane_arrivals[64*p +: 64]);
+    end
+  end
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_arrivals
+    assign bank_arrivals[16*c +: 16] = bank_rdata[c][ARR_LSB +: ARR_BITS];
+  end
+
+  assign vis_arrivals = visit_claimed ? claimed_arrivals : bank_arrivals;
+
+  // invariants
+  a_update_phase: assert property (
+    @(posedge core_clk) disable iff (rst_core) upd_valid |-> (frame_phase == 2'd0)
+  );
+
+  a_fetch_phase: assert property (
+    @(posedge core_clk) disable iff (rst_core) mnt_rd_en |-> (frame_phase == 2'd2)
+  );
+
+  a_store_phase: assert property (
+    @(posedge core_clk) disable iff (rst_core) mnt_wr_en |-> (frame_phase == 2'd3)
+  );
+
+  a_claimed_update_kept: assert property (
+    @(posedge core_clk) disable iff (rst_core) (upd_valid && |upd_claim) |=> !(|bank_ce)
+  );
+
+  a_claimed_visit_kept: assert property (
+    @(posedge core_clk) disable iff (rst_core) (vis_valid && |vis_claim) |=> !(|bank_ce)
+  );
+
+  a_single_visit_claim: assert property (
+    @(posedge core_clk) disable iff (rst_core) vis_valid |-> $onehot0(vis_claim)
+  );
+
+  a_visit_store_apart: assert property (
+    @(posedge core_clk) disable iff (rst_core) visit_active |-> !mnt_wr_en
+  );
+
+  a_sweep_alone: assert property (
+    @(posedge core_clk) disable iff (rst_core) !sweep_done |-> !(upd_valid || update_write || mnt_rd_en || mnt_wr_en)
+  );
+
 endmodule
