@@ -156,7 +156,9 @@ The block accepts at most one descriptor per frame, so after an acceptance
 ``enq_ready`` is low in the next ``clk_div2`` cycle. ``enq_ready`` is low while
 the core reset or the div2 reset is asserted, and after the core reset until
 the bank sweep has written all 256 words of the four occupancy banks (256
-core cycles). ``enq_ready`` does not depend on ``enq_valid``.
+core cycles). ``enq_ready`` does not depend on ``enq_valid``. The div2 domain sees the core
+reset up to one ``clk_div2`` cycle after the core domain, and a descriptor
+accepted in that cycle is lost with all other counts.
 
 Each accepted descriptor adds ``cells`` to the occupancy and to the recent
 arrivals of its VOQ. Where the VOQ is counted is free for the testbench to
@@ -467,8 +469,8 @@ Register writes take effect in the core domain by the second core cycle after
 the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used
 as they stand at each pick and visit.
 
-The read-only registers other than ID come from the core and div4 domains.
-An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
+STATUS and the read-only registers from 0x14 to 0x28 are read from other
+domains. An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
 response is formed while the core reset is asserted gets SLVERR and reads 0.
 Since the ready outputs are low during the core reset, this happens only to an
 access accepted in the last cycles before the reset reaches the div2 domain,
@@ -503,7 +505,7 @@ What each reset does alone:
      - Effect
    * - rst_core_n
      - Clears the sequencer, the planes, the tables' valid and pending state, the
-       counters of the core domain and the dividers' alignment window. All
+       counters of the core domain and ``STATUS.align_mismatch``. All
        counts are lost: the banks are swept to 0 after the reset. Lanes are idle.
        ``enq_ready``, ``pb_req_valid``, the AXI ready outputs and the schedule
        port outputs are low. Registers of the div2 domain keep their values,
