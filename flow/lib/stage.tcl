@@ -1,0 +1,94 @@
+# stage bookkeeping and small queries shared by the block scripts
+
+proc stage_path {stage ext} {
+  return "$::env(RESULTS)/$stage.$ext"
+}
+
+proc load_stage {} {
+  read_db $::env(STAGE_INPUT)
+  read_sdc $::env(STAGE_SDC)
+}
+
+proc save_stage {} {
+  write_db [stage_path $::env(STAGE) odb]
+  write_def [stage_path $::env(STAGE) def]
+}
+
+proc report_file {name} {
+  return "$::env(REPORTS)/$name"
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# instances of a master, sorted by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set result {}
+  foreach pair [lsort -index 0 -dictionary $found] {
+    lappend result [lindex $pair 1]
+  }
+  return $result
+}
+
+# the plane index in a hierarchical name such as g_plane[3].u_plane.u_stage
+proc plane_of {inst} {
+  if {![regexp {g_plane\\?\[([0-9]+)\\?\]} [$inst getName] -> plane]} {
+    error "no plane index in [$inst getName]"
+  }
+  return $plane
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# worst and total slack of each clock, and the worst paths
+proc report_placed_timing {} {
+  set summary [open [report_file place_slack.rpt] w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set wns 0.0
+    set tns 0.0
+    set paths [find_timing_paths -path_group $name -group_path_count 100000 -slack_max 0 -sort_by_slack]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set wns [expr {min($wns, $slack)}]
+      set tns [expr {$tns + $slack}]
+    }
+    set worst [find_timing_paths -path_group $name -group_path_count 1]
+    set worst_slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    puts $summary [format "%-10s worst %s wns %.1f tns %.1f failing %d" $name $worst_slack $wns $tns [llength $paths]]
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input fanout} -digits 1 > [report_file place_setup.rpt]
+  report_checks -path_delay min -group_path_count 3 -digits 1 > [report_file place_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_electrical.rpt]
+  report_tns > [report_file place_tns.rpt]
+  report_wns >> [report_file place_tns.rpt]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}

@@ -1,0 +1,42 @@
+# block settings, by stage
+
+TOP := sayama_txs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# sources
+RTL_FILES := rtl/txs_pkg.sv $(filter-out rtl/txs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_OVERRIDE ?=
+RTL_SOURCES = $(foreach f,$(RTL_FILES),$(if $(and $(RTL_OVERRIDE),$(wildcard $(RTL_OVERRIDE)/$(notdir $f))),$(RTL_OVERRIDE)/$(notdir $f),$f))
+FUNC_SDC ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard $(dir $(FUNC_SDC))*.sdc))
+SDC_DIR ?= /opt/signoff
+
+# libraries at the slow corner
+MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+SYNTH_VTS ?= RVT LVT
+PNR_VTS ?= RVT LVT SLVT
+vt_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+vt_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# synthesis
+# Only DFFHQNx1-3 have a scan twin (SDFHx1-3); the reset synchronizers keep
+# DFFASRHQNx1, which has none.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG*
+KEEP_SINGLE := u_sequencer.slot_switch*
+KEEP_CELLS := *.u_icg *.u_root
+
+# floorplan
+CORE_UTILIZATION := 0.62
+ASPECT_RATIO := 1.25
+MIN_LAYER := M2
+MAX_LAYER := M7
+M7_RESERVED_SHARE := 0.334
+
+# placement
+PLACE_DENSITY := 0.68
