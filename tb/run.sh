@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Runs every bench test in Verilator, and with --poppy also in the four-state
-# simulator. Usage: tb/run.sh [--poppy] [BUILD_DIR]
+# Runs every bench test in Verilator, and with --four-state also in the four-state
+# simulator. Usage: tb/run.sh [--four-state] [BUILD_DIR]
 set -u
 cd "$(dirname "$0")/.."
 
-poppy=0
-if [ "${1:-}" = "--poppy" ]; then
-  poppy=1
+four_state=0
+if [ "${1:-}" = "--four-state" ]; then
+  four_state=1
   shift
 fi
 build="${1:-/var/cache/sayama/work/bench}"
@@ -64,13 +64,13 @@ for args in "${runs[@]}"; do
   judge "$name" "$log" "$rc" "$(printf ' %.1f s' "$(echo "$(date +%s.%N) - $start" | bc)")"
 done
 
-if [ "$poppy" -eq 1 ]; then
+if [ "$four_state" -eq 1 ]; then
   for args in "${runs[@]}"; do
-    name="poppy ${args//+/}"
-    log="$build/$(echo "$args" | tr -c 'a-z0-9=' '_').poppy.log"
+    name="four-state ${args//+/}"
+    log="$build/$(echo "$args" | tr -c 'a-z0-9=' '_').four_state.log"
     seed=$(echo "$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
     # shellcheck disable=SC2086
-    poppy sim -f tb/files.f "${cells[@]}" --timescale 1ns/1ps --top txs_tb --seed "${seed:-1}" \
+    tools/sim4.sh txs_tb "${seed:-1}" -f tb/files.f "${cells[@]}" \
       $args +period_ns=$period > "$log" 2>&1
     judge "$name" "$log" $?
   done

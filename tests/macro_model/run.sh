@@ -10,10 +10,10 @@ files=(sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeregfile_128x64.v tests
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module macro_tb \
   "${files[@]}" --Mdir "$build/verilator" -o macro_tb > "$build/build.log" 2>&1 &&
   "$build/verilator/macro_tb" > "$build/verilator.log" 2>&1
-poppy sim "${files[@]}" --timescale 1ns/1ps --top macro_tb > "$build/poppy.log" 2>&1
+tools/sim4.sh macro_tb 1 "${files[@]}" > "$build/four_state.log" 2>&1
 
 status=0
-for sim in verilator poppy; do
+for sim in verilator four_state; do
   if [ "$(grep -c '^MACRO PASS' "$build/$sim.log" 2>/dev/null)" = "1" ]; then
     echo "PASS macro models ($sim)"
   else

@@ -14,7 +14,7 @@ while read -r f; do
   case "$f" in tb/*|model/*) ;; *) files+=("$f") ;; esac
 done < tb/files.f
 log=$(mktemp)
-poppy sim "${files[@]}" tests/xcheck/xcheck_tb.sv "${cells[@]}" --timescale 1ns/1ps --top xcheck_tb \
+tools/sim4.sh xcheck_tb 1 "${files[@]}" tests/xcheck/xcheck_tb.sv "${cells[@]}" \
   "${args[@]}" > "$log" 2>&1
 cat "$log" | grep -e XCHECK -e error | head -20
 if grep -q '^XCHECK PASS' "$log"; then rm -f "$log"; exit 0; fi
