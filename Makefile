@@ -17,7 +17,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: all synth floorplan pdn scan gplace place check-floorplan check-scan slvt picture early ci clean versions FORCE
+.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place check-floorplan check-scan slvt picture early ci clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -25,9 +25,9 @@ all: place
 $(RESULTS) $(REPORTS) $(LOGS):
 	mkdir -p $@
 
+# a plain folder on a clean checkout; a developer may make it a link by hand
 build:
-	mkdir -p /var/cache/sayama/build
-	ln -sfn /var/cache/sayama/build build
+	mkdir -p build
 
 # synthesis
 SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
@@ -102,8 +102,28 @@ picture: $(RESULTS)/4_place.odb
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --early $(RESULTS)/4_place.def
 
-ci: $(RESULTS)/4_place.odb
-	$(MAKE) check-floorplan check-scan slvt picture
+ci: signoff-function macro-test $(RESULTS)/4_place.odb
+	$(MAKE) check-floorplan check-scan slvt picture early
+
+# function: testbench, models and the sign-off command's function group
+bench: | build
+	tb/run.sh build/bench
+
+bench-four-state: | build
+	tb/run.sh --four-state build/bench
+
+xcheck: | build
+	tests/xcheck/run.sh
+
+macro-test: | build
+	tests/macro_model/run.sh build/macro_model
+
+model: | build
+	model/murphi/run.sh
+
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+signoff-function: | build
+	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --only $(SIGNOFF_FUNCTION_CHECKS)
 
 versions:
 	@$(SYNTH_VERSION_CMD); $(PNR_VERSION_CMD); $(EQUIV_VERSION_CMD)
