@@ -1081,6 +1081,8 @@ module txs_tb;
   task automatic load_table(int finish_idx = -1, int first_hold = 1);
     for (int w = 0; w < 512; w++) begin
       if (w == 511 && finish_idx >= 0) begin
+        // word 510 is taken at this edge, before the pause
+        to_div4();
         sched_in_valid = 0;
         @(hdr_event);
         while (hdr_idx != finish_idx) @(hdr_event);
