@@ -13,6 +13,9 @@
     "rtl/txs_enqueue.sv",
     "rtl/txs_sequencer.sv",
     "rtl/txs_estimator.sv",
+    "rtl/txs_plane_words.sv",
+    "rtl/txs_plane_stage.sv",
+    "rtl/txs_plane_transmit.sv",
     "rtl/txs_plane.sv",
     "rtl/sayama_txs.sv"
   ],

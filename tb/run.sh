@@ -35,7 +35,7 @@ failed=0
 
 judge() {
   local name="$1" log="$2" rc="$3" took="${4:-}"
-  if [ "$rc" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] &&
+  if [ "$rc" -eq 0 ] && [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] &&
      ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
     echo "PASS $name$took"
     passed=$((passed + 1))

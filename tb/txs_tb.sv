@@ -1526,7 +1526,7 @@ module txs_tb;
     expect_reg(A_STATUS, 32'h0, 32'h100);
 
     // in phase: no change and no mismatch
-    while (ph(now + 2) != 0) @(negedge clk_core);
+    while (ph(now + 3) != 0) @(negedge clk_core);
     div_align = 1;
     @(negedge clk_core);
     div_align = 0;
@@ -1534,7 +1534,7 @@ module txs_tb;
     expect_reg(A_STATUS, 32'h0, 32'h100);
 
     // out of phase: ignored, mismatch set, cleared by writing 1
-    while (ph(now + 2) != 1) @(negedge clk_core);
+    while (ph(now + 3) != 1) @(negedge clk_core);
     div_align = 1;
     @(negedge clk_core);
     div_align = 0;
