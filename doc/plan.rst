@@ -193,9 +193,11 @@ demand is lowest, between the block's M7 straps and off the staging macros.
 
 The outline follows from the trial netlist: standard-cell area of the
 scan-inserted netlist plus 7,865 um2 of macros, over 0.62, as a rectangle
-1.25 times as tall as wide. The first estimate of 12,500 um2 of cells gives a
-core of about 162 by 203 um. The figures of the trial netlist are in the
-section on size.
+1.25 times as tall as wide. The plan's first estimate of 12,500 um2 of cells
+gave a core of about 162 by 203 um. The trial netlist has 8,836 um2 of
+scan-inserted cells, so the core is 146.826 by 183.600 um (26,957 um2) and the
+die, with the rows' margins, 151.146 by 187.920 um (28,403 um2). The outline
+is frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +322,15 @@ at most eight planes and the minimum guard serves at most eight, so eight is
 also the upper bound of this implementation. The planned estimate was 56,000
 cells in the planes, 16,500 in the other units and 7,500 of buffers, tree and
 repair, about 80,000 placed instances.
+
+The trial synthesis at eight planes gave 62,467 cells, 7,483 of them
+registers (about 6,600 cells a plane). After scan replacement, taps and
+placement repair the design holds 74,211 placed instances, 14 of them macros
+and 5,370 taps and end caps, before the clock tree. This is the nearest count
+to 80,000 that the accepted range allows, since more than eight planes do not
+fit the table word or the guard, so NUM_PLANES stays at 8 and the planned size
+is corrected to about 74,000 placed instances before the clock tree. The runs
+table records the figures.
 
 
 Verification plan
