@@ -123,7 +123,7 @@ model: | build
 
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 signoff-function: | build
-	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --only $(SIGNOFF_FUNCTION_CHECKS)
+	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 versions:
 	@$(SYNTH_VERSION_CMD); $(PNR_VERSION_CMD); $(EQUIV_VERSION_CMD)
