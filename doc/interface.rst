@@ -218,6 +218,8 @@ holds 16 bits for each plane, plane ``p`` in bits ``[16p+15:16p]``.
      - ignored
 
 A frame of the schedule is ``FRAME.slots`` + 1 slots, numbered 0 upward.
+``FRAME.slots`` is taken when the read-ahead selects the entry of slot s+1,
+in cycle G-2 of slot s-1.
 Bits of planes at and above P are ignored.
 
 
@@ -384,7 +386,8 @@ its frame, after every update looked up at phase 0 of that frame.
 
 Each visit gives one word on the output, ``sched_out_valid`` high for one
 ``clk_div4`` cycle with ``sched_out_data`` holding the estimate of class c in
-bits ``[16c+15:16c]``. Word d of an epoch belongs to destination d, and
+bits ``[16c+15:16c]``. A visit's word leaves at the second ``clk_div4`` edge
+after the visit's frame. Word d of an epoch belongs to destination d, and
 ``sched_out_last`` marks word 255. Words of one epoch may be separated by idle
 cycles. ``sched_out_swap_done`` is high for one ``clk_div4`` cycle when a
 table swap takes effect. All outputs are low while the div4 reset or the core
@@ -463,7 +466,8 @@ ignored and get OKAY. ``wstrb`` selects the bytes that a write changes.
    * - 0x28
      - EPOCH_COUNT
      - RO
-     - [15:0] epochs completed, wrapping
+     - [15:0] epochs completed, wrapping; counts when an epoch's 4,096
+       clk_div4 cycles end, well after its word 255
 
 Register writes take effect in the core domain by the second core cycle after
 the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used

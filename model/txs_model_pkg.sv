@@ -278,8 +278,9 @@ package txs_model_pkg;
     endfunction
 
     // one estimator visit, read between cycles lo and hi, with the four
-    // estimates seen; shift is FRAME.decay_shift
-    function bit visit(longint lo, longint hi, logic [63:0] seen, int shift, output string note);
+    // estimates seen; shifts holds every FRAME.decay_shift the visit may have used
+    function bit visit(longint lo, longint hi, logic [63:0] seen, input int shifts[$],
+                       output string note);
       arr_t out[$];
       arr_t kept[$];
       note = "";
@@ -313,12 +314,14 @@ package txs_model_pkg;
         for (int c = 0; c < 4; c++)
           if (out[i].arrivals[c][15:0] != seen[16*c +: 16]) match = 0;
         if (match || est_unknown) begin
-          arr_t s = out[i];
-          for (int c = 0; c < 4; c++) begin
-            logic [31:0] v = {16'b0, seen[16*c +: 16]};
-            s.arrivals[c] = shift == 0 ? 32'd0 : v - (v >> shift);
+          foreach (shifts[j]) begin
+            arr_t s = out[i];
+            for (int c = 0; c < 4; c++) begin
+              logic [31:0] v = {16'b0, seen[16*c +: 16]};
+              s.arrivals[c] = shifts[j] == 0 ? 32'd0 : v - (v >> shifts[j]);
+            end
+            kept.push_back(s);
           end
-          kept.push_back(s);
         end
       end
       if (kept.size() == 0) begin

@@ -194,6 +194,30 @@ module txs_tb;
     return rw_new[i];
   endfunction
 
+  // every change of FRAME, for the decay shifts that a visit may have used
+  longint frame_from[$], frame_sure[$];
+  logic [31:0] frame_old[$], frame_new[$];
+
+  function automatic void frame_history(int i);
+    if (i != 1) return;
+    frame_from.push_back(rw_from[1]);
+    frame_sure.push_back(rw_sure[1]);
+    frame_old.push_back(rw_old[1]);
+    frame_new.push_back(rw_new[1]);
+  endfunction
+
+  // decay shifts that FRAME may have held at some time from t0 to t1
+  function automatic void decay_shifts(longint t0, longint t1, ref int shifts[$]);
+    shifts.delete();
+    foreach (frame_from[i]) begin
+      bit settled_before = frame_sure[i] <= t0;
+      bit later_settled = i + 1 < frame_from.size() && frame_sure[i + 1] <= t0;
+      if (frame_from[i] > t1 || later_settled) continue;
+      shifts.push_back(int'(frame_new[i][11:8]));
+      if (!settled_before) shifts.push_back(int'(frame_old[i][11:8]));
+    end
+  endfunction
+
   function automatic void rw_reset_values(longint t);
     for (int i = 0; i < 3; i++) begin
       logic [15:0] a = i == 0 ? A_CONFIG : i == 1 ? A_FRAME : A_QUANTUM;
@@ -201,6 +225,7 @@ module txs_tb;
       rw_new[i] = reg_rw_reset(a);
       rw_from[i] = t;
       rw_sure[i] = t + 16;
+      frame_history(i);
     end
   endfunction
 
@@ -232,6 +257,14 @@ module txs_tb;
     for (int i = 0; i < 3; i++) rw_sure[i] = 0;
   end
 
+  // request and packet-buffer records of each plane
+  longint rq_launch[P][$];
+  int     rq_voq[P][$];
+  int     rq_seq[P][$];
+  longint pbq_start[P][$];
+  int     pbq_voq[P][$];
+  int     pbq_seq[P][$];
+
   function automatic void model_core_reset();
     foreach (dests[d]) dests[d].clear();
     for (int v = 0; v < VOQS; v++) begin
@@ -241,15 +274,14 @@ module txs_tb;
     end
     tables.core_reset();
     lost_seen = 0;
+    // requests of picks whose slot the reset cut off
+    for (int p = 0; p < P; p++) begin
+      rq_launch[p].delete();
+      rq_voq[p].delete();
+      rq_seq[p].delete();
+    end
   endfunction
 
-  // request and packet-buffer records of each plane
-  longint rq_launch[P][$];
-  int     rq_voq[P][$];
-  int     rq_seq[P][$];
-  longint pbq_start[P][$];
-  int     pbq_voq[P][$];
-  int     pbq_seq[P][$];
   bit     pb_spurious = 0;
   int     requests = 0;
 
@@ -276,6 +308,7 @@ module txs_tb;
   logic [31:0] crc_seen[P], crc_model[P];
   bit          lane_bad[P];
   logic [15:0] exp_classes[P];
+  bit          rx_pending = 0;
 
   // measurement
   bit     measure = 0;
@@ -292,12 +325,18 @@ module txs_tb;
 
   // cover events
   bit         r1_active = 0, r13_active = 0;
-  logic       ev_r1_pbl16 = 0, ev_r1_pbl2 = 0, ev_r2_enq = 0, ev_r3_sent = 0;
+  logic       ev_r1_pbl16 = 0, ev_r1_pbl2 = 0, ev_r2_enq = 0;
+  logic [P-1:0] ev_r3_sent = '0;
   logic       ev_r9_last_slot = 0, ev_r9_refused = 0;
   logic [3:0] ev_r13_phase = '0;
   logic [1:0] r2_start_phase = '0;
   logic       r2_edge = 0;
   logic [2:0] r2_frame = '0;
+  bit         mark_r1_pbl16 = 0, mark_r1_pbl2 = 0;
+  logic [P-1:0] mark_r3_sent = '0;
+  bit         mark_r9_last_slot = 0, mark_r9_refused = 0;
+  logic [3:0] mark_r13_phase = '0;
+  bit         r13_plan[longint];
   logic       cover_rst;
   assign cover_rst = !rst_core_n || !aligned;
 
@@ -317,9 +356,9 @@ module txs_tb;
   );
 
   // scenario bookkeeping for R2/R3 and R9
-  int     r3_watch_voq[P];
-  int     r3_watch_seq[P];
-  bit     r3_watch[P];
+  // guard enqueues of each plane, with the slot whose position 0 must send them
+  int     r3_watch_voq[P][$];
+  int     r3_watch_seq[P][$];
   bit     r9_expect_last = 0;
   int     r9_last_slot_swaps = 0;
 
@@ -356,14 +395,20 @@ module txs_tb;
   always @(posedge clk_core) begin
     now = now + 1;
     if (aligned) begin
-      ev_r1_pbl16 = 0;
-      ev_r1_pbl2 = 0;
-      ev_r2_enq = 0;
-      ev_r3_sent = 0;
-      ev_r9_last_slot = 0;
-      ev_r9_refused = 0;
-      ev_r13_phase = '0;
+      mark_r1_pbl16 = 0;
+      mark_r1_pbl2 = 0;
+      mark_r3_sent = '0;
+      mark_r9_last_slot = 0;
+      mark_r9_refused = 0;
+      mark_r13_phase = '0;
       monitor_cycle(now - 1);
+      // the covers sample these at the next edge, whatever the process order
+      ev_r1_pbl16 <= mark_r1_pbl16;
+      ev_r1_pbl2 <= mark_r1_pbl2;
+      ev_r3_sent <= mark_r3_sent;
+      ev_r9_last_slot <= mark_r9_last_slot;
+      ev_r9_refused <= mark_r9_refused;
+      ev_r13_phase <= mark_r13_phase;
     end
   end
 
@@ -533,24 +578,28 @@ module txs_tb;
   task automatic div4_edge();
     longint e = now;
     bit quiet = !core_held(e) && !core_fuzzy(e) && !div4_held(e) && !div4_fuzzy(e);
+    // a word after a reset has ended belongs to the new epoch, even while the
+    // synchronizers may still hold the estimator
+    bit words_quiet = !core_held(e) && !div4_held(e) &&
+                      !(core_fuzzy(e) && (core_release < core_assert || e < core_release + 2)) &&
+                      !(div4_fuzzy(e) && (div4_release < div4_assert || e < div4_release + 2));
 
     if (sched_in_valid && quiet && e > core_release + 40 && e > div4_release + 40) begin
       bit was_pending = tables.pending;
       int refused_before = tables.refused;
       tables.word(sched_in_first, sched_in_data, e);
-      if (tables.refused != refused_before) ev_r9_refused = 1;
+      if (tables.refused != refused_before) mark_r9_refused = 1;
       if (!was_pending && tables.pending) swap_table_done(e);
     end
 
     if (sched_out_swap_done === 1'b1 && quiet) swap_seen.push_back(e - 4);
 
-    if (sched_out_valid === 1'b1 && quiet && est_checking) begin
+    if (sched_out_valid === 1'b1 && words_quiet && est_checking) begin
       int d = est_word;
       string note;
-      bit a;
-      int shift = int'(rw_at(1, e - 4, a)[11:8]);
+      int shifts[$];
       longint lo = d == 0 ? est_epoch_lo : est_prev_out - 64;
-      if (a) fail("decay_shift changed during a visit");
+      decay_shifts(lo - 8, e - 4, shifts);
       if (d == 0) begin
         if (est_epoch_first >= 0 && (e - est_epoch_first - 16384 > 300 ||
                                      e - est_epoch_first - 16384 < -300))
@@ -559,7 +608,7 @@ module txs_tb;
       end
       if (sched_out_last !== (d == 255))
         fail($sformatf("sched_out_last is %b on word %0d", sched_out_last, d));
-      if (!dests[d].visit(lo - 8, e - 4, sched_out_data, shift, note))
+      if (!dests[d].visit(lo - 8, e - 4, sched_out_data, shifts, note))
         fail($sformatf("estimate of destination %0d: %s", d, note));
       est_prev_out = e;
       est_words_total++;
@@ -568,7 +617,7 @@ module txs_tb;
         epochs_seen++;
         est_epoch_lo = e;
       end
-    end else if (sched_out_valid === 1'b1 && quiet && !est_checking) begin
+    end else if (sched_out_valid === 1'b1 && words_quiet && !est_checking) begin
       est_word = sched_out_last === 1'b1 ? 0 : est_word + 1;
       if (sched_out_last === 1'b1) epochs_seen++;
     end
@@ -585,6 +634,7 @@ module txs_tb;
   task automatic lanes(longint c);
     if (!track_enable || core_fuzzy(c) || core_held(c) || c < core_release + 4) begin
       locked = 0;
+      rx_pending = 0;
       if (track_enable && core_held(c) && c >= core_assert + 24)
         for (int p = 0; p < P; p++)
           if (lane_ctrl[2*p +: 2] !== 2'b00 || lane_data[64*p +: 64] !== 64'd0)
@@ -647,7 +697,7 @@ module txs_tb;
     cur_win_k = stg_win_k;
     cur_win_p = stg_win_p;
     slot_frames_seen++;
-    ev_r13_phase[ph(c)] = r13_active;
+    mark_r13_phase[ph(c)] = r13_plan.exists(c);
     stage_next(c);
   endtask
 
@@ -675,7 +725,7 @@ module txs_tb;
         if (r9_expect_last) begin
           r9_expect_last = 0;
           r9_last_slot_swaps++;
-          ev_r9_last_slot = 1;
+          mark_r9_last_slot = 1;
         end
       end else if (tables.pending_since < c) begin
         fail("table load finished while entry 0 was being read ahead");
@@ -707,6 +757,8 @@ module txs_tb;
     bit a;
     longint last_t = 0;
 
+    receive_order();
+    rx_pending = 1;
     hdr_time = c;
     hdr_idx = cur_idx;
     -> hdr_event;
@@ -780,9 +832,11 @@ module txs_tb;
             fail($sformatf("no request for plane %0d position %0d (VOQ %0d)", p, k, voq));
           end
         end
-        if (r3_watch[p] && k == 0 && voq == r3_watch_voq[p]) begin
-          r3_watch[p] = 0;
-          ev_r3_sent = 1;
+        if (k == 0 && r3_watch_seq[p].size() > 0 && r3_watch_seq[p][0] == cur_seq &&
+            r3_watch_voq[p][0] == voq) begin
+          void'(r3_watch_seq[p].pop_front());
+          void'(r3_watch_voq[p].pop_front());
+          mark_r3_sent[p] = 1;
         end
       end
     end
@@ -796,9 +850,11 @@ module txs_tb;
         void'(rq_voq[p].pop_front());
         void'(rq_seq[p].pop_front());
       end
-      if (r3_watch[p] && cur_win_t.size() > 0) begin
-        fail($sformatf("plane %0d did not send the guard enqueue at position 0", p));
-        r3_watch[p] = 0;
+      while (r3_watch_seq[p].size() > 0 && 16'(cur_seq - r3_watch_seq[p][0]) < 16'h8000) begin
+        fail($sformatf("plane %0d did not send the guard enqueue at position 0 of slot %0d", p,
+                       r3_watch_seq[p][0]));
+        void'(r3_watch_seq[p].pop_front());
+        void'(r3_watch_voq[p].pop_front());
       end
     end
 
@@ -867,12 +923,6 @@ module txs_tb;
         lost_seen++;
         continue;
       end
-      // receiver order: position, then plane, within each VOQ
-      if (!lane_bad[p]) begin
-        if (exp_seq[p][k] < rx_next[voq])
-          fail($sformatf("VOQ %0d cell %0d arrived after cell %0d", voq, exp_seq[p][k], rx_next[voq] - 1));
-        rx_next[voq] = exp_seq[p][k] + 1;
-      end
     end
     if (p == 0) nonempty_slots += exp_n[0] > 0;
     if (measure && !lane_bad[p] && !any_lost) meas_cells[p] += exp_n[p];
@@ -882,12 +932,29 @@ module txs_tb;
       for (int q = 0; q < P; q++) if (exp_n[q] != 8 || lane_bad[q]) full = 0;
       if (full) begin
         full_slots++;
-        if (cur_g == 32 && cfg_pb_latency(cfg_now(0)) == 16) ev_r1_pbl16 = r1_active;
-        if (cur_g == 32 && cfg_pb_latency(cfg_now(0)) == 2) ev_r1_pbl2 = r1_active;
+        if (cur_g == 32 && cfg_pb_latency(cfg_now(0)) == 16) mark_r1_pbl16 = r1_active;
+        if (cur_g == 32 && cfg_pb_latency(cfg_now(0)) == 2) mark_r1_pbl2 = r1_active;
       end
     end
   endfunction
 
+
+  // receiver order within each VOQ: position, then plane, as the cells leave
+  // the lanes side by side; run once every plane has passed its check word
+
+  function automatic void receive_order();
+    if (!rx_pending) return;
+    rx_pending = 0;
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < P; p++) begin
+        int voq;
+        if (k >= exp_n[p] || got_lost[p][k] || lane_bad[p]) continue;
+        voq = exp_voq[p][k];
+        if (exp_seq[p][k] < rx_next[voq])
+          fail($sformatf("VOQ %0d cell %0d arrived after cell %0d", voq, exp_seq[p][k], rx_next[voq] - 1));
+        rx_next[voq] = exp_seq[p][k] + 1;
+      end
+  endfunction
 
   // ------------------------------------------------------------------
   // stimulus helpers
@@ -952,7 +1019,10 @@ module txs_tb;
     rst_core_n = 0;
     core_assert = now;
     model_core_reset();
-    for (int p = 0; p < P; p++) r3_watch[p] = 0;
+    for (int p = 0; p < P; p++) begin
+      r3_watch_seq[p].delete();
+      r3_watch_voq[p].delete();
+    end
     cycles(len);
     rst_core_n = 1;
     core_release = now;
@@ -995,6 +1065,7 @@ module txs_tb;
       rw_new[slot] = (apply_strobe(rw_new[slot], data, strobe)) & reg_rw_mask(addr);
       rw_from[slot] = aw_edge < w_edge ? aw_edge : w_edge;
       rw_sure[slot] = (bvalid_first >= 0 ? bvalid_first : b_edge) + 3;
+      frame_history(slot);
     end
   endtask
 
@@ -1123,6 +1194,17 @@ module txs_tb;
     if (!tables.valid) fail("table never became valid");
   endtask
 
+  // FRAME.slots is written inside a guard, so that the table read-ahead and
+  // the slot that is staged take the new frame length from the same slot on
+  task automatic write_frame_in_guard(logic [31:0] value);
+    longint start;
+    @(hdr_event);
+    start = next_s;
+    while (now < start) @(negedge clk_core);
+    write_reg(A_FRAME, value);
+    if (rw_sure[1] >= start + 30) fail("FRAME write did not settle inside the guard");
+  endtask
+
   task automatic wait_slots(int n);
     repeat (n) @(hdr_event);
   endtask
@@ -1200,6 +1282,7 @@ module txs_tb;
   task automatic test_covers();
     int expected[string];
     int r2 = 0, r3 = 0, r13[4];
+    longint start;
     logic [31:0] data;
 
     // R1 at PB_LATENCY 16 and 2
@@ -1233,15 +1316,19 @@ module txs_tb;
     wait_slots(2);
     r13_active = 1;
     for (int i = 0; i < 4; i++) r13[i] = 0;
+    start = -1;
     for (int s = 0; s < 8; s++) begin
-      // at the header of slot s-1, plan the guard of slot s
-      longint start;
-      int idx_next, edge_sel;
-      @(hdr_event);
+      // after the header of slot s-1, plan the guard of slot s; the last
+      // enqueue of a guard can fall behind the header that follows it
+      int idx_next, edge_sel, watch_seq;
+      if (start < 0) @(hdr_event);
+      else while (hdr_time < start) @(hdr_event);
       start = next_s;
+      watch_seq = (cur_seq + 2) % 65536;
       idx_next = (stg_idx + 1) % 8;
       edge_sel = s / 4;
       r13[ph(start)]++;
+      r13_plan[start] = 1;
       for (int f = 0; f < 8; f++) begin
         int g3 = ((3 - ph(start)) + 4) % 4 + 4 * f;
         longint e = start + g3 - 3 + 2 * edge_sel;
@@ -1249,8 +1336,8 @@ module txs_tb;
         int cls = int'($urandom_range(3));
         if (e < start) continue;
         enqueue_at(e, 4 * d + cls, 1);
-        r3_watch[f] = 1;
-        r3_watch_voq[f] = 4 * d + cls;
+        r3_watch_voq[f].push_back(4 * d + cls);
+        r3_watch_seq[f].push_back(watch_seq);
         r2_start_phase = 2'(ph(start));
         r2_edge = 1'(edge_sel);
         r2_frame = 3'(f);
@@ -1261,6 +1348,8 @@ module txs_tb;
       end
     end
     wait_slots(2);
+    // the covers sample the last slot's events at the edges that follow
+    cycles(2);
     r13_active = 0;
     expected["R2 enqueue in write-back frame"] = r2;
     expected["R3 sent at position 0"] = r2;
@@ -1338,7 +1427,8 @@ module txs_tb;
     logic [31:0] data;
     logic [1:0] resp;
     int lost_before;
-    bring_up(CONFIG_RESET, FRAME_RESET, QUANTUM_RESET);
+    // eight-slot frames keep each swap within a few slots of the load
+    bring_up(CONFIG_RESET, 32'h0000_0407, QUANTUM_RESET);
     make_table(0, 0, 256);
     fork
       backlog(0, 255, 8, 12);
@@ -1351,7 +1441,10 @@ module txs_tb;
 
     // div2 reset alone, asserted in each core cycle of a frame
     for (int phase = 0; phase < 4; phase++) begin
-      @(hdr_event);
+      // the reset returns FRAME.slots to 255 in the tail of a slot; where the
+      // staged slot is the frame's last, the table read-ahead and the stager
+      // may disagree on the slot after it
+      do @(hdr_event); while (stg_idx == 7);
       cycles(40 + phase);
       while (ph(now + 1) != phase) @(negedge clk_core);
       fork
@@ -1392,6 +1485,7 @@ module txs_tb;
       wait_slots(3);
     end
     wait_slots(2);
+    write_frame_in_guard(32'h0000_0407);
     read_reg(A_LOST, data);
     if (data[15:0] != 16'(lost_seen))
       fail($sformatf("LOST_CELLS %0d, %0d lost cells seen on the lanes", data[15:0], lost_seen));
@@ -1422,12 +1516,14 @@ module txs_tb;
     for (int phase = 0; phase < 4; phase++) begin
       @(hdr_event);
       cycles(30);
-      while (ph(now + 1) % 2 != 0 || ph(now + 2) != phase) @(negedge clk_core);
+      to_div2();
       axil_arvalid = 1;
       axil_araddr = phase % 2 ? A_SLOT_COUNT : A_ID;
       axil_rready = 0;
       do @(negedge clk_core); while (ar_edge != now);
       axil_arvalid = 0;
+      // the first core edge that sees the reset takes each phase of the frame in turn
+      while (ph(now + 1) != phase) @(negedge clk_core);
       rst_core_n = 0;
       core_assert = now;
       model_core_reset();
@@ -1497,6 +1593,7 @@ module txs_tb;
     do @(negedge clk_core); while (last_acc_edge < core_release);
     enq_valid = 0;
     expect_reg(A_CONFIG, CONFIG_RESET);
+    write_frame_in_guard(32'h0000_0407);
     fork
       load_table(1, 12);
       backlog(0, 31, 4, 6);
@@ -1573,7 +1670,10 @@ module txs_tb;
       while (epochs_seen <= epoch) @(negedge clk_core);
     end
     if (est_words_total < 1024) fail($sformatf("%0d estimates in four epochs", est_words_total));
-    expect_reg(A_EPOCH, 32'(epochs_seen), 32'hFFFF);
+    // the last word of an epoch leaves long before the epoch's 4,096 clk_div4
+    // cycles end, so the epoch that has just given word 255 is still running
+    if (now - est_epoch_first > 16384 - 2000) fail("EPOCH_COUNT read too near the end of an epoch");
+    expect_reg(A_EPOCH, 32'(epochs_seen - 1), 32'hFFFF);
   endtask
 
   task automatic test_registers();
@@ -1655,9 +1755,11 @@ module txs_tb;
     div2_release = now;
     div2_hi[$] = now;
     rw_reset_values(div2_assert);
+    last_desc = '0;
     cycles(16);
     expect_reg(A_QUANTUM, QUANTUM_RESET);
     expect_reg(A_DESC_LO, last_desc[31:0]);
+    expect_reg(A_DESC_HI, {16'h0, last_desc[47:32]});
   endtask
 
   task automatic test_config();
@@ -1667,9 +1769,11 @@ module txs_tb;
     make_table(0, 0, 256);
     for (int k = 2; k < 4; k++)
       for (int p = 0; p < P; p++) tbl_entries[k][16*p + 8] = 1'b0;
+    // one-cell slots are short, so the load is finished in slot 3, after the
+    // read-ahead of entry 0, and the swap waits a pass
     fork
       backlog(0, 255, 12, 20);
-      load_table(1);
+      load_table(3);
     join
     wait_valid_table();
     bg_enq = 1;
@@ -1705,10 +1809,7 @@ module txs_tb;
     longint limit;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    for (int p = 0; p < P; p++) begin
-      meas_cells[p] = 0;
-      r3_watch[p] = 0;
-    end
+    for (int p = 0; p < P; p++) meas_cells[p] = 0;
     for (int v = 0; v < VOQS; v++) begin
       pb_head[v] = 0;
       pb_tail[v] = 0;

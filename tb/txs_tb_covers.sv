@@ -13,7 +13,7 @@ module txs_tb_covers (
   input logic [1:0] r2_start_phase,
   input logic       r2_edge,
   input logic [2:0] r2_frame,
-  input logic       ev_r3_sent,
+  input logic [7:0] ev_r3_sent,
   input logic       ev_r9_last_slot,
   input logic       ev_r9_refused
 );
@@ -41,8 +41,10 @@ module txs_tb_covers (
   // the enqueue at a clk_div2 edge of the guard, then the cell at position 0
   c_r2_enq_guard: cover property (@(posedge clk) disable iff (rst) $rose(ev_r2_enq))
     row_hits["R2 enqueue in write-back frame"]++;
-  c_r3_sent_pos0: cover property (@(posedge clk) disable iff (rst) $rose(ev_r3_sent))
-    row_hits["R3 sent at position 0"]++;
+  for (genvar p = 0; p < 8; p++) begin : g_r3
+    c_r3_sent_pos0: cover property (@(posedge clk) disable iff (rst) $rose(ev_r3_sent[p]))
+      row_hits["R3 sent at position 0"]++;
+  end
 
   c_r9_last_slot: cover property (@(posedge clk) disable iff (rst) $rose(ev_r9_last_slot))
     row_hits["R9 swap on last slot"]++;
@@ -50,7 +52,8 @@ module txs_tb_covers (
     row_hits["R9 second load refused"]++;
 
   // procedural mirror from sampled history
-  logic       prev_r1_16, prev_r1_2, prev_r2, prev_r3, prev_r9_last, prev_r9_ref;
+  logic       prev_r1_16, prev_r1_2, prev_r2, prev_r9_last, prev_r9_ref;
+  logic [7:0] prev_r3;
   logic [3:0] prev_r13;
   int         r2_grid[4][2][8];
 
@@ -64,7 +67,8 @@ module txs_tb_covers (
         mirror["R2 enqueue in write-back frame"]++;
         r2_grid[r2_start_phase][r2_edge][r2_frame]++;
       end
-      if (ev_r3_sent && !prev_r3) mirror["R3 sent at position 0"]++;
+      for (int p = 0; p < 8; p++)
+        if (ev_r3_sent[p] && !prev_r3[p]) mirror["R3 sent at position 0"]++;
       if (ev_r9_last_slot && !prev_r9_last) mirror["R9 swap on last slot"]++;
       if (ev_r9_refused && !prev_r9_ref) mirror["R9 second load refused"]++;
     end
