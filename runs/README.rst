@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is in ps at the slow corner (SS, 0.63 V, 100 C) with the
+committed constraints, 5% derates and uncertainty; before the clock tree the
+clocks are ideal. Overflow is the global router's estimate, in tracks. A
+record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core / div2 / div4
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `trial-place`_
+     - fe9690e
+     - detailed placement
+     - +48.7 / +341.3 / +228.3
+     - 0
+     - not judged (ideal clocks)
+     - 16
+     - not routed
+     - 17,264 (cells and macros, 64% of the core)
+
+.. _trial-place: trial_place.rst
+
+Function runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - `function-1`_
+     - fe9690e
+     - lock, design, bench
+     - lock and design pass; bench 6 of 12 items, workload passes with
+       plane_gbps 76.803 and block_gbps 614.42
+
+.. _function-1: function_1.rst
