@@ -38,3 +38,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own two-stage synchronizer"
+
+[[mutants.keep]]
+module = "txs_clocking"
+reason = "the divided clocks are written with blocking assignments so that they rise before the core registers update, as the balanced clock tree makes them do; read as ordinary flip-flops, every divided register would take the core registers' new values at a shared edge"
