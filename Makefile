@@ -121,7 +121,7 @@ macro-test: | build
 model: | build
 	model/murphi/run.sh
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 signoff-function: | build
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
