@@ -17,7 +17,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place check-floorplan check-scan slvt picture early ci clean versions FORCE
+.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch check-floorplan check-scan slvt picture early ci clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,12 +71,14 @@ $(eval $(call stage,2_2_pdn,flow/$(BLOCK)/pdn.tcl,$(RESULTS)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_scan,flow/$(BLOCK)/scan.tcl,$(RESULTS)/2_2_pdn.odb))
 $(eval $(call stage,3_gplace,flow/$(BLOCK)/global_place.tcl,$(RESULTS)/2_3_scan.odb,flow/$(BLOCK)/timing.tcl))
 $(eval $(call stage,4_place,flow/$(BLOCK)/detail_place.tcl,$(RESULTS)/3_gplace.odb,flow/$(BLOCK)/timing.tcl))
+$(eval $(call stage,5_stitch,flow/$(BLOCK)/stitch.tcl,$(RESULTS)/4_place.odb,flow/$(BLOCK)/timing.tcl))
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
 scan: $(RESULTS)/2_3_scan.odb
 gplace: $(RESULTS)/3_gplace.odb
 place: $(RESULTS)/4_place.odb
+stitch: $(RESULTS)/5_stitch.odb
 
 # checks
 check-floorplan: $(RESULTS)/4_place.odb
@@ -102,7 +104,7 @@ picture: $(RESULTS)/4_place.odb
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --early $(RESULTS)/4_place.def
 
-ci: signoff-function macro-test $(RESULTS)/4_place.odb
+ci: signoff-function macro-test xcheck bench-four-state $(RESULTS)/4_place.odb
 	$(MAKE) check-floorplan check-scan slvt picture early
 
 # function: testbench, models and the sign-off command's function group
