@@ -46,4 +46,11 @@ Function runs of the sign-off command:
      - lock and design pass; bench 6 of 12 items, workload passes with
        plane_gbps 76.803 and block_gbps 614.42
 
+   * - `bench-1`_
+     - 5817c45, de28347
+     - bench in both simulators; lock, design, bench, mutants
+     - every run passes in both simulators; lock, design and bench pass;
+       mutants open (the bench fails on the RTL as the mutant tool reads it)
+
 .. _function-1: function_1.rst
+.. _bench-1: bench_1.rst
