@@ -60,7 +60,15 @@ module txs_plane_stage #(
       stage_classes <= 16'd0;
     end else if (taken) begin
       stage_count <= stage_count + 4'd1;
-      stage_classes[2*stage_count[2:0] +: 2] <= pick_class;
+
+      // the class is written through the one-hot mask, because a part-select
+      // at a variable base comes back from synthesis as one at a negative
+      // base, which the two-state simulator reads wrongly
+      for (int k = 0; k < 8; k++) begin
+        if (taken_mask[k]) begin
+          stage_classes[2*k +: 2] <= pick_class;
+        end
+      end
     end
   end
 
