@@ -41,6 +41,14 @@ clear) and two plain flip-flops on its own clock. The outputs are active high:
      - sticky; cleared by ``align_clear`` from the register slave
 
 
+Every register of the core domain that a register of a divided domain reads
+changes only at core edges that start phase 1 or 3, where no divided clock
+rises; such signals are copies loaded at those edges. At a shared edge the
+balanced tree makes every register take the old value of every other, but a
+simulation of a netlist without delays has no such order, and this rule makes
+the two agree. The divided-to-core direction needs no rule.
+
+
 Register slave (``txs_axil``, div2)
 -----------------------------------
 
@@ -98,8 +106,9 @@ raises ``sweep_done``.
      - phase 3
      - the four arrivals of plane p's claimed set, before its decay
    * - vis_done, vis_arrivals
-     - phase 3
-     - to the estimator: the visit was made, with the four estimates
+     - phases 3 and 0
+     - to the estimator, taken at the div4 edge: the visit was made, with the
+       four estimates
    * - mnt_bus_words
      - phase 3
      - ``plane_words`` of plane ``mnt_bus_sel``: write-back data and handover

@@ -37,6 +37,9 @@ module txs_clocking (
   logic       div4_reset_early;
   logic       div2_pin_released;
   logic       div4_pin_released;
+  logic       core_reset_frame;
+  logic       mismatch_next;
+  logic       mismatch_held;
 
   // clock roots
   txs_clock_mux u_core_mux (
@@ -79,7 +82,9 @@ module txs_clocking (
   // the clock sources are registers of their own, so no gate sits between
   // them and the muxes. they are written with blocking assignments so that in
   // simulation the divided edges come before the core registers update, as
-  // they do in the balanced tree. nothing else reads them.
+  // they do in the balanced tree. nothing else reads them. no core register
+  // that a divided register samples changes at a divided edge, so a netlist
+  // with plain flip-flops here simulates the same.
   // verilator lint_off BLKSEQ
   always_ff @(posedge core_clk) begin
     div2_source = ~phase_next[0];
@@ -90,13 +95,27 @@ module txs_clocking (
   // the clear pulse from the div2 domain lasts two core cycles. it is taken
   // only in the even phase, so that its second cycle cannot clear a mismatch
   // raised in its first.
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     if (rst_core) begin
-      align_mismatch <= 1'b0;
+      mismatch_next = 1'b0;
     end else if (align_conflict) begin
-      align_mismatch <= 1'b1;
+      mismatch_next = 1'b1;
     end else if (align_clear && !phase_count[0]) begin
-      align_mismatch <= 1'b0;
+      mismatch_next = 1'b0;
+    end else begin
+      mismatch_next = mismatch_held;
+    end
+  end
+
+  // Registers read by the divided domains get copies that move only at the
+  // edges that start phase 1 or 3, where no divided clock rises. A copy takes
+  // the value its register takes at that edge, so at every divided edge it
+  // holds what the register held in the cycle before.
+  always_ff @(posedge core_clk) begin
+    mismatch_held <= mismatch_next;
+    if (phase_next[0]) begin
+      align_mismatch <= mismatch_next;
+      core_reset_frame <= core_reset_early;
     end
   end
 
@@ -148,13 +167,13 @@ module txs_clocking (
   always_ff @(posedge div2_clk) begin
     div2_reset_early <= ~div2_released;
     rst_div2 <= div2_reset_early;
-    rst_core_div2 <= rst_core;
+    rst_core_div2 <= core_reset_frame;
   end
 
   always_ff @(posedge div4_clk) begin
     div4_reset_early <= ~div4_released;
     rst_div4 <= div4_reset_early;
-    rst_core_div4 <= rst_core;
+    rst_core_div4 <= core_reset_frame;
   end
 
 endmodule

@@ -110,16 +110,26 @@ module txs_enqueue
   // sweep
   logic [7:0] sweep_count;
   logic       sweep_active;
+  logic       swept;
+  logic       swept_next;
 
-  assign sweep_active = !sweep_done && !rst_core;
+  assign sweep_active = !swept && !rst_core;
+  assign swept_next = !rst_core && (swept || (sweep_count == 8'hff));
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       sweep_count <= 8'd0;
-      sweep_done <= 1'b0;
-    end else if (!sweep_done) begin
+    end else if (!swept) begin
       sweep_count <= sweep_count + 8'd1;
-      sweep_done <= sweep_count == 8'hff;
+    end
+    swept <= swept_next;
+  end
+
+  // the div2 domain reads a copy that moves only at the edges that start
+  // phase 1 or 3, where div2_clk does not rise
+  always_ff @(posedge core_clk) begin
+    if (!frame_phase[0]) begin
+      sweep_done <= swept_next;
     end
   end
 
@@ -128,7 +138,7 @@ module txs_enqueue
   logic [P-1:0] visit_claim;
   logic         visit_claimed;
 
-  assign vis_valid = (frame_phase == 2'd2) && est_req && sweep_done && !mnt_rd_en && !mnt_rsv_rd && !mnt_rsv_wr_next;
+  assign vis_valid = (frame_phase == 2'd2) && est_req && swept && !mnt_rd_en && !mnt_rsv_rd && !mnt_rsv_wr_next;
   assign vis_dest = est_dest;
 
   always_ff @(posedge core_clk) begin
@@ -139,12 +149,26 @@ module txs_enqueue
     end
   end
 
+  // held to the end of the next phase 2, so that the div4 edge ending phase 3
+  // never moves the estimates
   always_ff @(posedge core_clk) begin
-    visit_claim <= vis_claim;
+    if (frame_phase == 2'd2) begin
+      visit_claim <= vis_claim;
+    end
   end
 
   assign visit_claimed = |visit_claim;
-  assign vis_done = visit_active;
+
+  // The estimator takes the visit at the div4 edge that ends phase 3, where
+  // visit_active falls. Its own flag is set with visit_active and falls only
+  // at the end of phase 0, so that edge never moves it.
+  always_ff @(posedge core_clk) begin
+    if (frame_phase == 2'd2) begin
+      vis_done <= vis_valid && !rst_core;
+    end else if (frame_phase == 2'd0) begin
+      vis_done <= 1'b0;
+    end
+  end
 
   // write-back bus
   always_comb begin
@@ -168,7 +192,7 @@ module txs_enqueue
   assign maintenance_dest = mnt_rd_en ? mnt_rd_dest : (mnt_wr_en ? mnt_wr_dest : est_dest);
 
   always_comb begin
-    if (!sweep_done) begin
+    if (!swept) begin
       bank_addr = sweep_count;
     end else if (frame_phase[1]) begin
       bank_addr = maintenance_dest;
@@ -177,13 +201,13 @@ module txs_enqueue
     end
   end
 
-  assign bank_we = !sweep_done || frame_phase[0];
+  assign bank_we = !swept || frame_phase[0];
   assign shared_ce = sweep_active || mnt_rd_en || vis_valid || mnt_wr_en || (visit_active && !visit_claimed);
 
   // the selects come from registers, which keeps the increment one gate from the macro
-  assign select_increment = sweep_done && !frame_phase[1];
-  assign select_bus = sweep_done && frame_phase[1] && mnt_wr_en;
-  assign select_decay = sweep_done && frame_phase[1] && !mnt_wr_en;
+  assign select_increment = swept && !frame_phase[1];
+  assign select_bus = swept && frame_phase[1] && mnt_wr_en;
+  assign select_decay = swept && frame_phase[1] && !mnt_wr_en;
 
   // banks
   logic [CLASSES-1:0] bank_ce;
@@ -280,7 +304,7 @@ module txs_enqueue
   );
 
   a_sweep_alone: assert property (
-    @(posedge core_clk) disable iff (rst_core) !sweep_done |-> !(upd_valid || update_write || mnt_rd_en || mnt_wr_en)
+    @(posedge core_clk) disable iff (rst_core) !swept |-> !(upd_valid || update_write || mnt_rd_en || mnt_wr_en)
   );
 
 endmodule

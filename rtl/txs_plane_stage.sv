@@ -74,27 +74,33 @@ module txs_plane_stage #(
 
   // request strobe, two core cycles so that exactly one div2 edge takes it
   logic       request_first;
-  logic       request_second;
-  logic       request_strobe;
   logic [1:0] request_class;
+  logic [1:0] request_class_next;
+  logic       request_strobe;
+  logic [9:0] request_held;
   logic       request_out;
   logic [9:0] request_voq;
+
+  assign request_class_next = rst_core ? 2'd0 : (taken ? pick_class : request_class);
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       request_first <= 1'b0;
-      request_second <= 1'b0;
-      request_class <= 2'd0;
     end else begin
       request_first <= taken;
-      request_second <= request_first;
-      if (taken) begin
-        request_class <= pick_class;
-      end
     end
+    request_class <= request_class_next;
   end
 
-  assign request_strobe = request_first || request_second;
+  // The strobe and the VOQ move only at the edges that start phase 1 or 3,
+  // where div2_clk does not rise. Each takes the value it has in the odd cycle
+  // that follows, so a div2 edge sees what the cycle before it held.
+  always_ff @(posedge core_clk) begin
+    if (!frame_odd) begin
+      request_strobe <= !rst_core && (taken || request_first);
+      request_held <= {stg_dest, request_class_next};
+    end
+  end
 
   always_ff @(posedge div2_clk) begin
     if (rst_div2 || rst_core_div2) begin
@@ -102,7 +108,7 @@ module txs_plane_stage #(
       request_voq <= 10'd0;
     end else begin
       request_out <= request_strobe;
-      request_voq <= {stg_dest, request_class};
+      request_voq <= request_held;
     end
   end
 

@@ -213,6 +213,7 @@ module txs_plane_words
 
   // decay of the visited set, from its arrivals at phase 3
   logic [63:0] visit_decay;
+  logic [63:0] visit_recent;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     localparam int OCC = VOQ_BITS*c + OCC_LSB;
@@ -376,8 +377,17 @@ module txs_plane_words
       end
     end
 
-    // arrivals of the visited set, 0 when no visit is claimed
-    assign arrivals[16*c +: 16] = ({16{decay_cur}} & recent) | ({16{decay_next}} & n_recent);
+    assign visit_recent[16*c +: 16] = ({16{cur_visit_match}} & recent) | ({16{next_visit_match}} & n_recent);
+  end
+
+  // The arrivals of the visited set, 0 when no visit is claimed, are held from
+  // the end of phase 2. The estimator takes them at the div4 edge that ends
+  // phase 3, where the decay changes the words, and the set's arrivals do not
+  // change from phase 2 to phase 3.
+  always_ff @(posedge core_clk) begin
+    if (frame_phase == 2'd2) begin
+      arrivals <= vis_claim ? visit_recent : 64'd0;
+    end
   end
 
   always_ff @(posedge core_clk) begin

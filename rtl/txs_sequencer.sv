@@ -165,29 +165,49 @@ module txs_sequencer
     end
   end
 
-  assign swap_now = slot_switch_q && swap_pending && read_wrap;
-  assign read_table = active_table ^ swap_now;
-
   // table swap
   logic table_write;
+  logic swap_waiting;
+  logic swap_waiting_next;
+  logic table_live;
+  logic table_live_next;
+  logic current_table;
+  logic current_table_next;
 
+  assign swap_now = slot_switch_q && swap_waiting && read_wrap;
+  assign read_table = current_table ^ swap_now;
   assign table_write = tbl_wr_valid && (frame_phase == 2'd1);
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     if (rst_core) begin
-      swap_pending <= 1'b0;
-      table_valid <= 1'b0;
-      active_table <= 1'b0;
+      swap_waiting_next = 1'b0;
+    end else if (swap_now) begin
+      swap_waiting_next = 1'b0;
+    end else if (tbl_load_done && (frame_phase == 2'd1)) begin
+      swap_waiting_next = 1'b1;
     end else begin
-      if (swap_now) begin
-        swap_pending <= 1'b0;
-      end else if (tbl_load_done && (frame_phase == 2'd1)) begin
-        swap_pending <= 1'b1;
-      end
-      if (swap_now) begin
-        table_valid <= 1'b1;
-        active_table <= !active_table;
-      end
+      swap_waiting_next = swap_waiting;
+    end
+  end
+
+  assign table_live_next = !rst_core && (table_live || swap_now);
+  assign current_table_next = !rst_core && read_table;
+
+  always_ff @(posedge core_clk) begin
+    swap_waiting <= swap_waiting_next;
+    table_live <= table_live_next;
+    current_table <= current_table_next;
+  end
+
+  // The register slave and the estimator read copies that move only at the
+  // edges that start phase 1 or 3, where no divided clock rises. A copy takes
+  // the value of its register at that edge, so each divided edge sees what the
+  // register held in the cycle before.
+  always_ff @(posedge core_clk) begin
+    if (!frame_phase[0]) begin
+      swap_pending <= swap_waiting_next;
+      table_valid <= table_live_next;
+      active_table <= current_table_next;
     end
   end
 
@@ -204,7 +224,7 @@ module txs_sequencer
     logic shadow_write;
     logic ahead_read;
 
-    assign shadow_write = table_write && (active_table != 1'(t));
+    assign shadow_write = table_write && (current_table != 1'(t));
     assign ahead_read = slot_switch_q && (read_table == 1'(t));
 
     txs_sram_256x128 u_table (
@@ -217,17 +237,17 @@ module txs_sequencer
     );
   end
 
-  // the tables hold their outputs between reads, and active_table and table_valid change
+  // the tables hold their outputs between reads, and current_table and table_live change
   // only with a read, so the read-ahead entry is captured every cycle
-  assign ahead_word = active_table ? table_rdata[1] : table_rdata[0];
+  assign ahead_word = current_table ? table_rdata[1] : table_rdata[0];
 
   logic [P-1:0]   ahead_grant;
   logic [P*8-1:0] ahead_dest;
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < P; p++) begin
-      ahead_grant[p] <= table_valid && ahead_word[16*p+8];
-      if (table_valid && ahead_word[16*p+8]) begin
+      ahead_grant[p] <= table_live && ahead_word[16*p+8];
+      if (table_live && ahead_word[16*p+8]) begin
         ahead_dest[8*p +: 8] <= ahead_word[16*p +: 8];
       end else begin
         ahead_dest[8*p +: 8] <= 8'd0;
@@ -361,7 +381,6 @@ module txs_sequencer
       stg_dest <= '0;
       stg_slot_index <= first_index;
       stg_slot_seq <= 16'd1;
-      slot_count <= 16'd0;
       own_src <= '0;
       own_rel <= '0;
     end else if (slot_last) begin
@@ -369,7 +388,6 @@ module txs_sequencer
       stg_dest <= ahead_dest;
       stg_slot_index <= ahead_index;
       stg_slot_seq <= stg_slot_seq + 16'd1;
-      slot_count <= stg_slot_seq;
       own_src <= next_src;
       own_rel <= next_rel;
     end
@@ -518,6 +536,8 @@ module txs_sequencer
   logic [3:0]  lost_burst;
   logic [3:0]  lost_burst_next;
   logic [16:0] lost_sum;
+  logic [15:0] lost_total;
+  logic [15:0] lost_total_next;
 
   always_comb begin
     lost_burst_next = 4'd0;
@@ -526,21 +546,56 @@ module txs_sequencer
     end
   end
 
-  assign lost_sum = {1'b0, lost_cells} + {13'd0, lost_burst};
+  assign lost_sum = {1'b0, lost_total} + {13'd0, lost_burst};
+
+  always_comb begin
+    if (rst_core) begin
+      lost_total_next = 16'd0;
+    end else if (lost_sum[16]) begin
+      lost_total_next = 16'hffff;
+    end else begin
+      lost_total_next = lost_sum[15:0];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       lost_burst <= 4'd0;
-      lost_cells <= 16'd0;
     end else begin
       lost_burst <= lost_burst_next;
-      lost_cells <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
+    end
+    lost_total <= lost_total_next;
+  end
+
+  // slot number on the lanes, the one before the staged slot
+  logic [15:0] lane_seq;
+  logic [15:0] lane_seq_next;
+
+  always_comb begin
+    if (rst_core) begin
+      lane_seq_next = 16'd0;
+    end else if (slot_last) begin
+      lane_seq_next = stg_slot_seq;
+    end else begin
+      lane_seq_next = lane_seq;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_seq <= lane_seq_next;
+  end
+
+  // copies for the register slave, moved only at the edges that start phase 1 or 3
+  always_ff @(posedge core_clk) begin
+    if (!frame_phase[0]) begin
+      lost_cells <= lost_total_next;
+      slot_count <= lane_seq_next;
     end
   end
 
   // invariants
   a_no_write_while_pending: assert property (
-    @(posedge core_clk) disable iff (rst_core) table_write |-> !swap_pending
+    @(posedge core_clk) disable iff (rst_core) table_write |-> !swap_waiting
   );
 
   for (genvar q = 0; q < P; q++) begin : g_check
