@@ -67,7 +67,8 @@
       "+test=align +seed=5",
       "+test=estimator +seed=6",
       "+test=registers +seed=7",
-      "+test=config +seed=8"
+      "+test=config +seed=8",
+      "+test=churn +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

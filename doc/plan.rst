@@ -378,3 +378,13 @@ every build.
    * - R12
      - div_align in reset and out of phase in mid-traffic
      - align
+   * - C1
+     - tables drawn from few destinations: a keep on every plane, a handover
+       between every pair of planes, grant-0 entries naming a granted
+       destination, VOQs that run empty, large estimates near saturation, a
+       long guard, and div2 resets with lost cells counted
+     - churn
+   * - A1
+     - every register's reset value and access, byte strobes, SLVERR cases,
+       and AXI4-Lite writes whose address and data arrive in either order
+     - registers

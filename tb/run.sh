@@ -22,6 +22,7 @@ runs=(
   "+test=estimator +seed=6"
   "+test=registers +seed=7"
   "+test=config +seed=8"
+  "+test=churn +seed=9"
 )
 
 # kit cells that the RTL instantiates

@@ -367,6 +367,14 @@ module txs_tb;
   longint swap_due_from = -1, swap_due_by = -1;
   int     swaps_expected = 0, swaps_matched = 0;
 
+  // churn scenarios seen
+  bit     churn_count = 0;
+  int     churn_keeps[P];
+  int     churn_handovers[P][P];
+  int     churn_shadowed = 0;
+  int     churn_stops = 0;
+  int     est_large = 0;
+
   // estimator
   int     est_word = 0;
   longint est_prev_out = 0;
@@ -610,6 +618,7 @@ module txs_tb;
         fail($sformatf("sched_out_last is %b on word %0d", sched_out_last, d));
       if (!dests[d].visit(lo - 8, e - 4, sched_out_data, shifts, note))
         fail($sformatf("estimate of destination %0d: %s", d, note));
+      for (int c = 0; c < 4; c++) if (sched_out_data[16*c + 15]) est_large++;
       est_prev_out = e;
       est_words_total++;
       est_word = d == 255 ? 0 : d + 1;
@@ -739,6 +748,7 @@ module txs_tb;
       stg_grant[p] = tables.grant(stg_idx, p);
       stg_dest[p] = tables.dest(stg_idx, p);
     end
+    if (churn_count) count_ownership(stg_idx);
     for (int k = 0; k < (stg_n < cur_n ? stg_n : cur_n); k++)
       for (int p = 0; p < P; p++)
         if (stg_grant[p]) begin
@@ -747,6 +757,25 @@ module txs_tb;
           stg_win_p.push_back(p);
         end
   endtask
+
+  // the owner of a destination is the lowest plane granted it
+  function automatic int owner_of(bit grant[P], int dest[P], int d);
+    for (int q = 0; q < P; q++) if (grant[q] && dest[q] == d) return q;
+    return -1;
+  endfunction
+
+  function automatic void count_ownership(int idx);
+    for (int p = 0; p < P; p++) begin
+      int from;
+      if (!stg_grant[p] || owner_of(stg_grant, stg_dest, stg_dest[p]) != p) continue;
+      from = owner_of(cur_grant, cur_dest, stg_dest[p]);
+      if (from == p) churn_keeps[p]++;
+      else if (from >= 0) churn_handovers[from][p]++;
+    end
+    for (int p = 0; p < P; p++)
+      if (!tables.grant(idx, p) && owner_of(stg_grant, stg_dest, tables.dest(idx, p)) >= 0)
+        churn_shadowed++;
+  endfunction
 
   // header of every plane, after the picks of the slot are settled
   task automatic header(longint c);
@@ -798,6 +827,7 @@ module txs_tb;
       last_t = t;
       if (seen < 0) begin
         stopped[p] = 1;
+        if (k + 1 < cur_n) churn_stops++;
         continue;
       end
       begin
@@ -1069,6 +1099,55 @@ module txs_tb;
     end
   endtask
 
+  // AXI write with the address and data handshakes started apart: lead > 0
+  // presents AW lead clk_div2 cycles ahead of W, lead < 0 W ahead of AW
+  task automatic axi_write_apart(logic [15:0] addr, logic [31:0] data, int lead,
+                                 output logic [1:0] resp);
+    longint start;
+    int slot;
+    to_div2();
+    start = now;
+    axil_bready = 1;
+    bvalid_first = -1;
+    fork
+      begin
+        if (lead < 0) repeat (-lead) to_div2();
+        axil_awvalid = 1;
+        axil_awaddr = addr;
+        do @(negedge clk_core); while (aw_edge != now);
+        axil_awvalid = 0;
+      end
+      begin
+        if (lead > 0) repeat (lead) to_div2();
+        axil_wvalid = 1;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+        do @(negedge clk_core); while (w_edge != now);
+        axil_wvalid = 0;
+      end
+      begin
+        while (b_edge <= start) begin
+          @(negedge clk_core);
+          if (axil_bvalid === 1'b1 && (aw_edge <= start || w_edge <= start)) begin
+            fail($sformatf("write response to %h ahead both handshakes", addr));
+            break;
+          end
+        end
+      end
+    join
+    while (b_edge <= start) @(negedge clk_core);
+    axil_bready = 0;
+    resp = b_resp;
+    slot = rw_slot(addr);
+    if (slot >= 0) begin
+      rw_old[slot] = rw_new[slot];
+      rw_new[slot] = data & reg_rw_mask(addr);
+      rw_from[slot] = aw_edge < w_edge ? aw_edge : w_edge;
+      rw_sure[slot] = (bvalid_first >= 0 ? bvalid_first : b_edge) + 3;
+      frame_history(slot);
+    end
+  endtask
+
   task automatic axi_read(logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
     longint start;
     to_div2();
@@ -1133,12 +1212,13 @@ module txs_tb;
   int bg_dest_lo = 0, bg_dest_hi = 255;
   int bg_cells_max = 16;
   int bg_gap = 0;
+  int bg_class_max = 3;
   initial begin
     wait (aligned);
     forever begin
       if (bg_enq && enq_ready === 1'b1 && !core_held(now)) begin
         automatic int d = bg_dest_lo + int'($urandom_range(bg_dest_hi - bg_dest_lo));
-        enqueue(4 * d + int'($urandom_range(3)), 1 + int'($urandom_range(bg_cells_max - 1)));
+        enqueue(4 * d + int'($urandom_range(bg_class_max)), 1 + int'($urandom_range(bg_cells_max - 1)));
         cycles(bg_gap);
       end else begin
         @(negedge clk_core);
@@ -1183,6 +1263,45 @@ module txs_tb;
         endcase
         tbl_entries[k][16*p +: 16] = {7'($urandom), 1'b1, 8'(d)};
       end
+  endfunction
+
+  // a few destinations, so that every pair of planes shares, keeps and hands
+  // over destinations; some entries group neighbouring planes on one
+  // destination, some grant only a few planes, and a plane without a grant
+  // often names a granted destination
+  function automatic void make_churn_table(int dest_lo, int dest_span);
+    for (int k = 0; k < 256; k++) begin
+      int mode = int'($urandom_range(99));
+      bit grouped = mode < 35;
+      int grant_pct = mode >= 75 ? 30 : 75;
+      for (int p = 0; p < P; p++) begin
+        int d = dest_lo + int'($urandom_range(dest_span - 1));
+        bit g = $urandom_range(99) < grant_pct;
+        if (grouped && p > 0 && $urandom_range(1)) d = int'(tbl_entries[k][16*(p-1) +: 8]);
+        else if (!grouped && k > 0 && $urandom_range(99) < 35) d = int'(tbl_entries[k - 1][16*p +: 8]);
+        tbl_entries[k][16*p +: 16] = {7'($urandom), g, 8'(d)};
+      end
+      for (int p = 0; p < P; p++)
+        if (!tbl_entries[k][16*p + 8] && $urandom_range(1)) begin
+          int q = int'($urandom_range(P - 1));
+          tbl_entries[k][16*p +: 8] = tbl_entries[k][16*q +: 8];
+        end
+    end
+
+    // each ordered pair of owners, keeps included, in the first 128 entries
+    for (int i = 0; i < P * P; i++) begin
+      int d = dest_lo + int'($urandom_range(dest_span - 1));
+      own_entry(2 * i, i / P, d, dest_lo, dest_span);
+      own_entry(2 * i + 1, i % P, d, dest_lo, dest_span);
+    end
+  endfunction
+
+  // grants d to plane p in entry k, with no lower plane granted d
+  function automatic void own_entry(int k, int p, int d, int dest_lo, int dest_span);
+    tbl_entries[k][16*p +: 9] = {1'b1, 8'(d)};
+    for (int q = 0; q < p; q++)
+      if (tbl_entries[k][16*q +: 9] == {1'b1, 8'(d)})
+        tbl_entries[k][16*q +: 8] = 8'(dest_lo + (d - dest_lo + 1 + int'($urandom_range(dest_span - 2))) % dest_span);
   endfunction
 
   task automatic wait_valid_table();
@@ -1722,6 +1841,23 @@ module txs_tb;
     axi_write(A_STATUS, 32'hFFFF_FEFF, 4'hF, resp);
     expect_reg(A_STATUS, 32'h1);
 
+    // address and data in either order, each write to another register than the last
+    for (int lead = -4; lead <= 4; lead++) begin
+      for (int a = 0; a < 3; a++) begin
+        logic [15:0] addr = a == 0 ? A_CONFIG : a == 1 ? A_FRAME : A_QUANTUM;
+        axi_write_apart(addr, $urandom, lead, resp);
+        if (resp !== RESP_OKAY) fail($sformatf("write of %h with lead %0d got %b", addr, lead, resp));
+      end
+      expect_reg(A_CONFIG, rw_new[0]);
+      expect_reg(A_FRAME, rw_new[1]);
+      expect_reg(A_QUANTUM, rw_new[2]);
+      axi_write_apart(16'h0030, 32'hFFFF_FFFF, lead, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write of 0030 with lead %0d got %b", lead, resp));
+      expect_reg(A_CONFIG, rw_new[0]);
+      expect_reg(A_FRAME, rw_new[1]);
+      expect_reg(A_QUANTUM, rw_new[2]);
+    end
+
     // unmapped and unaligned
     begin
       logic [15:0] bad[8] = '{16'h002C, 16'h0030, 16'h0100, 16'hFFFC, 16'h0005, 16'h0006, 16'h0007, 16'h000A};
@@ -1801,6 +1937,128 @@ module txs_tb;
     bg_enq = 0;
   endtask
 
+  // tables drawn from six destinations with light traffic that lets the VOQs
+  // run empty, then heavy traffic to eight others that drives the estimates
+  // into the saturating range
+  task automatic test_churn();
+    for (int p = 0; p < P; p++) begin
+      churn_keeps[p] = 0;
+      for (int q = 0; q < P; q++) churn_handovers[q][p] = 0;
+    end
+    bring_up(32'h1008_0060, 32'h0000_040F, 32'h0302_0102);
+    make_churn_table(0, 6);
+    fork
+      backlog(0, 5, 1, 3);
+      load_table(-1);
+    join
+    wait_valid_table();
+    write_frame_in_guard(32'h0000_04FF);
+    churn_count = 1;
+    bg_dest_lo = 0;
+    bg_dest_hi = 5;
+    bg_cells_max = 3;
+    bg_gap = 40;
+    bg_enq = 1;
+    wait_slots(50);
+
+    // single cells, so that VOQs empty and fill again between positions
+    bg_cells_max = 1;
+    bg_gap = 0;
+    wait_slots(80);
+
+    // the minimum guard and a backlog
+    @(hdr_event);
+    write_reg(A_CONFIG, 32'h1008_0020);
+    bg_cells_max = 16;
+    bg_gap = 6;
+    wait_slots(40);
+
+    // eight other destinations, each handed to the next lower plane every slot,
+    // so that every plane holds one when it is visited
+    for (int k = 0; k < 256; k++)
+      for (int p = 0; p < P; p++)
+        tbl_entries[k][16*p +: 16] = {7'($urandom), 1'b1, 8'(8 + (p + k) % 8)};
+    load_table(-1);
+    write_frame_in_guard(32'h0000_041F);
+
+    // one descriptor a frame of up to 128 cells to classes 0 and 1, over four
+    // epochs, with guards of 32 and 96 cycles and decay shifts 4 and 1
+    bg_dest_lo = 8;
+    bg_dest_hi = 15;
+    bg_class_max = 1;
+    bg_cells_max = 128;
+    bg_gap = 0;
+    for (int i = 0; i < 4; i++) begin
+      int start_epochs = epochs_seen;
+      @(hdr_event);
+      write_reg(A_CONFIG, i % 2 ? 32'h1008_0020 : 32'h1008_0060);
+      @(hdr_event);
+      write_reg(A_FRAME, i == 3 ? 32'h0000_011F : 32'h0000_041F);
+      while (epochs_seen == start_epochs) @(hdr_event);
+    end
+
+    // one cell a slot behind a guard of 1,000 cycles, so that the visits
+    // find the planes' next sets loaded, with light traffic that keeps the
+    // estimates below saturation
+    @(hdr_event);
+    write_reg(A_CONFIG, 32'h1001_03E8);
+    @(hdr_event);
+    write_reg(A_FRAME, 32'h0000_041F);
+    bg_class_max = 3;
+    bg_cells_max = 8;
+    bg_gap = 16;
+    for (int i = 0; i < 2; i++) begin
+      int start_epochs = epochs_seen;
+      while (epochs_seen == start_epochs) @(hdr_event);
+    end
+
+    // div2 resets a few cycles into a 96-cycle guard, while the last cells of
+    // the slot on the lanes are still arriving; the reset returns CONFIG to a
+    // 32-cycle guard, so it is written again each time
+    @(hdr_event);
+    write_reg(A_CONFIG, 32'h1008_0060);
+    write_frame_in_guard(32'h0000_04FF);
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] lost;
+      longint start;
+      @(hdr_event);
+      write_reg(A_CONFIG, 32'h1008_0060);
+      wait_slots(2);
+      @(hdr_event);
+      start = next_s + 4 + i;
+      while (now < start) @(negedge clk_core);
+      rst_div2_n = 0;
+      div2_assert = now;
+      div2_lo.push_back(now);
+      div2_hi.push_back(now + 100000);
+      rw_reset_values(now);
+      cycles(32);
+      rst_div2_n = 1;
+      div2_release = now;
+      div2_hi[$] = now;
+      wait_slots(3);
+      read_reg(A_LOST, lost);
+      if (lost[15:0] != 16'(lost_seen))
+        fail($sformatf("LOST_CELLS %0d, %0d lost cells seen on the lanes", lost[15:0], lost_seen));
+    end
+    if (lost_seen == 0) fail("churn: the div2 resets lost no cells");
+    bg_enq = 0;
+    churn_count = 0;
+    wait_slots(4);
+
+    for (int q = 0; q < P; q++)
+      for (int p = 0; p < P; p++)
+        if (p == q ? churn_keeps[p] == 0 : churn_handovers[q][p] == 0) begin
+          if (p == q) fail($sformatf("churn: plane %0d never kept a destination", p));
+          else fail($sformatf("churn: no handover from plane %0d to plane %0d", q, p));
+        end
+    if (churn_shadowed == 0) fail("churn: no ungranted plane named a granted destination");
+    if (churn_stops == 0) fail("churn: no pick found its destination empty ahead the last position");
+    if (est_large < 16) fail($sformatf("churn: only %0d estimates of 32,768 or more", est_large));
+    $display("churn: %0d ungranted planes on granted destinations, %0d early stops, %0d large estimates, %0d cells lost",
+             churn_shadowed, churn_stops, est_large, lost_seen);
+  endtask
+
   // ------------------------------------------------------------------
   // run control
   // ------------------------------------------------------------------
@@ -1826,6 +2084,7 @@ module txs_tb;
       "estimator": test_estimator();
       "registers": test_registers();
       "config": test_config();
+      "churn": test_churn();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(64);
