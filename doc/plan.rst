@@ -194,10 +194,11 @@ demand is lowest, between the block's M7 straps and off the staging macros.
 The outline follows from the trial netlist: standard-cell area of the
 scan-inserted netlist plus 7,865 um2 of macros, over 0.62, as a rectangle
 1.25 times as tall as wide. The plan's first estimate of 12,500 um2 of cells
-gave a core of about 162 by 203 um. The trial netlist has 8,836 um2 of
-scan-inserted cells, so the core is 146.826 by 183.600 um (26,957 um2) and the
-die, with the rows' margins, 151.146 by 187.920 um (28,403 um2). The outline
-is frozen with the RTL.
+gave a core of about 162 by 203 um. The netlist at commit dab1466 has
+9,175 um2 of scan-inserted cells, so the core is 148.284 by 185.220 um
+(27,465 um2) and the die, with the rows' margins, 152.604 by 189.540 um
+(28,925 um2). The outline follows the netlist until it is frozen with the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +325,14 @@ cells in the planes, 16,500 in the other units and 7,500 of buffers, tree and
 repair, about 80,000 placed instances.
 
 The trial synthesis at eight planes gave 62,467 cells, 7,483 of them
-registers (about 6,600 cells a plane). After scan replacement, taps and
-placement repair the design holds 74,211 placed instances, 14 of them macros
-and 5,370 taps and end caps, before the clock tree. This is the nearest count
-to 80,000 that the accepted range allows, since more than eight planes do not
-fit the table word or the guard, so NUM_PLANES stays at 8 and the planned size
-is corrected to about 74,000 placed instances before the clock tree. The runs
-table records the figures.
+registers (about 6,600 cells a plane), and 74,211 placed instances. The
+crossing copies added later bring synthesis to 64,223 cells with 8,114
+registers, and placement to 76,593 instances, 14 of them macros and 5,397 taps
+and end caps, before the clock tree. This is the nearest count to 80,000 that
+the accepted range allows, since more than eight planes do not fit the table
+word or the guard, so NUM_PLANES stays at 8 and the planned size is corrected
+to about 77,000 placed instances before the clock tree. The runs table
+records the figures.
 
 
 Verification plan

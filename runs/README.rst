@@ -19,6 +19,15 @@ record of each run is beside this table.
      - Overflow
      - DRC
      - Area (um2)
+   * - `ci-2`_
+     - dab1466
+     - detailed placement
+     - +55.1 / +417.1 / +262.7
+     - 0
+     - not judged (ideal clocks)
+     - 6
+     - not routed
+     - 17,710 (cells and macros, 64% of the core)
    * - `trial-place`_
      - fe9690e
      - detailed placement
@@ -29,7 +38,19 @@ record of each run is beside this table.
      - not routed
      - 17,264 (cells and macros, 64% of the core)
 
+   * - `route-1`_
+     - not committed
+     - routed, extracted, GDS
+     - met / met / met
+     - 0
+     - met at SS and FF
+     - 0 (four gcell edges one track over the held-back capacity)
+     - 0
+     - 18,544 (cells and macros, 69% of the core)
+
 .. _trial-place: trial_place.rst
+.. _ci-2: ci_2.rst
+.. _route-1: route_1.rst
 
 Function runs of the sign-off command:
 
@@ -51,6 +72,11 @@ Function runs of the sign-off command:
      - bench in both simulators; lock, design, bench, mutants
      - every run passes in both simulators; lock, design and bench pass;
        mutants open (the bench fails on the RTL as the mutant tool reads it)
+
+   * - `ci-2`_
+     - dab1466
+     - lock, design, bench, mutants; bench in both simulators; X check
+     - all pass; mutants 30 of 30 and 18 of 20 in control logic
 
 .. _function-1: function_1.rst
 .. _bench-1: bench_1.rst

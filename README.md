@@ -14,50 +14,57 @@ a scan clock, in functional and scan-shift modes.
 
 ![Placed layout](doc/sayama_txs_placed.png)
 
+The placed layout of run ci-2 (commit dab1466), before the clock tree: the
+staging macros in two staggered columns at the west, the bank and table
+column in the middle with the reserved M7 bands shaded, lanes at the east.
+
 ## Status
 
 The full-size design (eight planes, 14 macros) is written, its testbench
-passes, and it is placed at the specification's targets with ideal clocks.
-Clock trees, routing, GDS and the whole sign-off run are not done yet, so
-the design is not signed off. Figures come from the runs named in the table,
-at the commits given there; `runs/` has a record of each.
+passes in both simulators with every mutant bar met, and it is placed at the
+specification's targets with ideal clocks. Clock trees, scan stitching,
+routing, GDS and the whole sign-off run are not done yet, so the design is not
+signed off. Figures come from the runs named in the table, at the commits
+given there; `runs/` has a record of each.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Plane throughput (`bench_plane_gbps`) | 76.8 Gb/s | 76.803 Gb/s | function-1, fe9690e |
-| Block throughput | 614.4 Gb/s | 614.42 Gb/s | function-1, fe9690e |
-| Testbench, two-state simulator | every run passes | 8 of 8 runs pass | bench, 5817c45 |
-| Testbench, four-state simulator | every run passes | 8 of 8 runs pass | bench, 5817c45 |
-| No control output unknown after reset (four-state) | none | none | xcheck, 5817c45 |
-| clk_core setup after placement, ideal clocks, SS | WNS no worse than -42 ps | +48.7 ps | trial-place, fe9690e |
-| clk_div2, clk_div4 setup after placement | no negative slack | +341.3, +228.3 ps | trial-place, fe9690e |
-| Starting utilization | 62% | 62.0% (64% after placement) | trial-place, fe9690e |
-| Outline | 1.25 times as tall as wide | core 146.826 x 183.600 um | trial-place, fe9690e |
-| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | trial-place, fe9690e |
-| SLVT share | at most 25% | 8.4% | trial-place, fe9690e |
-| Placed instances | about 80,000 | 74,211 before the clock tree | trial-place, fe9690e |
-| Early sign-off on the placed design | lock, taps, constraints | PARTIAL, all 5 checks pass | early, fe9690e |
+| Plane throughput (`bench_plane_gbps`) | 76.8 Gb/s | 76.803 Gb/s | ci-2, dab1466 |
+| Block throughput | 614.4 Gb/s | 614.42 Gb/s | ci-2, dab1466 |
+| Testbench, two-state and four-state simulators | every run passes | 9 of 9 runs pass in each | ci-2, dab1466 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | ci-2, dab1466 |
+| No control output unknown after reset (four-state) | none | none | ci-2, dab1466 |
+| clk_core setup after placement, ideal clocks, SS | WNS no worse than -42 ps | +55.1 ps | ci-2, dab1466 |
+| clk_div2, clk_div4 setup after placement | no negative slack | +417.1, +262.7 ps | ci-2, dab1466 |
+| Starting utilization | 62% | 62.0% (63.9% after placement) | ci-2, dab1466 |
+| Outline | 1.25 times as tall as wide | core 148.284 x 185.220 um | ci-2, dab1466 |
+| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | ci-2, dab1466 |
+| SLVT share | at most 25% | 13.2% | ci-2, dab1466 |
+| Placed instances | about 80,000 | 76,593 before the clock tree | ci-2, dab1466 |
+| Early sign-off on the placed design | lock, taps, constraints | PARTIAL, all 5 checks pass | ci-2, dab1466 |
 | Ownership and bank-pipeline models | no error | no error (3.36 M and 1.84 M states) | model, 88276df |
 | Setup and hold at SS and FF, routed, extracted | no negative slack | not run | |
 | Clock insertion and skew | 380 / 450 ps, 60 ps | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
+| Coverage | 90% of lines and branches | not measured | |
 
 Open:
 
 - Clock trees, scan stitching, routing, GDS and the whole sign-off run in
-  both modes; these come next.
-- The mutant check does not run yet: on the RTL as the mutant tool reads it,
-  seven of the eight testbench runs fail, while they pass on the RTL as
-  written in both simulators. The cause is being traced; `signoff/pending`
-  lists the item.
-- Simulation of divided clocks: the divided clocks come from flip-flops on the
-  core clock and are written with blocking assignments so that they rise
-  before the core registers update, as the balanced tree makes them do in
-  silicon. A zero-delay simulation of a netlist has no such order, so
-  netlist simulations may see a core register's new value at a shared edge.
-  Not yet run on a netlist.
-- Coverage is not yet measured.
+  both modes; these come next, and with them the review rows R5 (clock
+  windows) and R8 (grid and IR drop), whose runs need the routed layout.
+- Coverage is measured from RTL freeze on.
+- The design holds about 77,000 placed instances before the clock tree
+  against about 80,000 planned; eight planes is the upper bound of the
+  accepted range, so the planned size was corrected rather than the count
+  raised.
+- Two mutants in control logic survive; by reasoning neither changes an
+  output (runs/ci_2.rst), but no proof was run.
+- The netlists have not been simulated yet. Every crossing from the core
+  clock into a divided clock was made to hold still at the divided edge, so
+  that a simulation without delays agrees with the RTL; this was shown on the
+  RTL read with the divider as a plain flip-flop, not on a netlist.
 
 ## Documents
 
