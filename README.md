@@ -74,6 +74,7 @@ Open:
 - `doc/microarchitecture.rst`: the units and the signals between them.
 - `doc/design_review.rst`: the review table, R1 to R17, with the test or run
   that covers each fault.
+- `doc/integration.rst`: what the chip's top must provide around the block.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
