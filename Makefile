@@ -11,13 +11,15 @@ STAMP := scripts/stamp_inputs.sh
 
 export BLOCK TOP THREADS RESULTS REPORTS PLATFORM_DIR TECH_LEF MACROS
 export CORE_UTILIZATION ASPECT_RATIO MIN_LAYER MAX_LAYER M7_RESERVED_SHARE PLACE_DENSITY
+export CTS_LATE_BRANCH CTS_CORE_TARGET CTS_DIVIDED_TARGET CTS_ARGS HOLD_MARGIN ROUTE_ADJUSTMENTS
 export PNR_LIBS = $(call vt_libs,$(PNR_VTS)) $(MACRO_LIBS)
+export PNR_FAST_LIBS = $(call vt_fast_libs,$(PNR_VTS)) $(MACRO_LIBS)
 export PNR_LEFS = $(TECH_LEF) $(call vt_lefs,$(PNR_VTS)) $(MACRO_LEFS)
 export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch check-floorplan check-scan slvt picture early ci clean versions FORCE
+.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch cts groute shift route final gds check-chains check-chains-broken clock-report check-floorplan check-scan slvt picture early ci clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,7 +66,7 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).sum | $(REPORTS) $(LOGS)
 endef
 
 FLOW_COMMON = $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk $(PNR_LIBS) $(PNR_LEFS)
-PNR_SETTINGS = $(PNR_VTS) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(MIN_LAYER) $(MAX_LAYER) $(M7_RESERVED_SHARE) $(PLACE_DENSITY) $(THREADS) | $(shell $(PNR_VERSION_CMD))
+PNR_SETTINGS = $(PNR_VTS) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(MIN_LAYER) $(MAX_LAYER) $(M7_RESERVED_SHARE) $(PLACE_DENSITY) $(THREADS) $(CTS_LATE_BRANCH) $(CTS_CORE_TARGET) $(CTS_DIVIDED_TARGET) $(CTS_ARGS) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENTS) | $(shell $(PNR_VERSION_CMD))
 
 $(eval $(call stage,2_1_floorplan,flow/$(BLOCK)/floorplan.tcl,$(RESULTS)/1_synth.v,flow/$(BLOCK)/clock.tcl $(STAGE_SDC)))
 $(eval $(call stage,2_2_pdn,flow/$(BLOCK)/pdn.tcl,$(RESULTS)/2_1_floorplan.odb))
@@ -72,6 +74,11 @@ $(eval $(call stage,2_3_scan,flow/$(BLOCK)/scan.tcl,$(RESULTS)/2_2_pdn.odb))
 $(eval $(call stage,3_gplace,flow/$(BLOCK)/global_place.tcl,$(RESULTS)/2_3_scan.odb,flow/$(BLOCK)/timing.tcl))
 $(eval $(call stage,4_place,flow/$(BLOCK)/detail_place.tcl,$(RESULTS)/3_gplace.odb,flow/$(BLOCK)/timing.tcl))
 $(eval $(call stage,5_stitch,flow/$(BLOCK)/stitch.tcl,$(RESULTS)/4_place.odb,flow/$(BLOCK)/timing.tcl))
+$(eval $(call stage,6_cts,flow/$(BLOCK)/cts.tcl,$(RESULTS)/5_stitch.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS)))
+$(eval $(call stage,7_groute,flow/$(BLOCK)/global_route.tcl,$(RESULTS)/6_cts.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS)))
+$(eval $(call stage,7_shift,flow/$(BLOCK)/shift_hold.tcl,$(RESULTS)/7_groute.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS) $(SDC_FILES)))
+$(eval $(call stage,8_route,flow/$(BLOCK)/detail_route.tcl,$(RESULTS)/7_shift.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS)))
+$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/8_route.odb,$$(PNR_FAST_LIBS)))
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
@@ -79,6 +86,51 @@ scan: $(RESULTS)/2_3_scan.odb
 gplace: $(RESULTS)/3_gplace.odb
 place: $(RESULTS)/4_place.odb
 stitch: $(RESULTS)/5_stitch.odb
+cts: $(RESULTS)/6_cts.odb
+groute: $(RESULTS)/7_groute.odb
+shift: $(RESULTS)/7_shift.odb
+route: $(RESULTS)/8_route.odb
+final: $(RESULTS)/final.odb
+
+# GDS: the kit's cells merged into the routed DEF; the SRAM views have no GDS
+$(RESULTS)/klayout.lyt: $(TECH_LEF) $(PNR_LEFS) | $(RESULTS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(PNR_LEFS) --reference-dir $(abspath $(RESULTS))
+
+$(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/final.def \
+	  -rd in_files="$(call vt_gds,$(PNR_VTS))" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LOGS)/final_gds.log 2>&1 || { tail -20 $(LOGS)/final_gds.log; exit 1; }
+	test -s $@
+
+gds: $(RESULTS)/final.gds
+
+# insertion, skew and crossing skew at both corners, in each mode
+CLOCK_STAGE ?= final
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
+	for mode in func shift; do \
+	  MODE=$$mode STAGE_INPUT=$(RESULTS)/$(CLOCK_STAGE).odb $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_$$mode.log 2>&1 || \
+	    { tail -20 $(LOGS)/clock_$$mode.log; exit 1; }; \
+	done
+	cat $(REPORTS)/clock_func.rpt $(REPORTS)/clock_shift.rpt
+
+# a shift through every scan chain of the stitched netlist, and once through a
+# chain broken on purpose, which must fail
+CHAIN_DIR = $(RESULTS)/scan_shift
+check-chains: $(RESULTS)/$(CLOCK_STAGE).odb
+	mkdir -p $(CHAIN_DIR)
+	STAGE_INPUT=$(RESULTS)/$(CLOCK_STAGE).odb NETLIST_OUT=$(CHAIN_DIR)/stitched.v $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/check_chains.log 2>&1
+	python3 scripts/scan_shift.py $(CHAIN_DIR)/stitched.v $(REPORTS)/scan_chains.rpt $(CHAIN_DIR)/intact
+
+check-chains-broken: $(RESULTS)/$(CLOCK_STAGE).odb
+	mkdir -p $(CHAIN_DIR)
+	STAGE_INPUT=$(RESULTS)/$(CLOCK_STAGE).odb NETLIST_OUT=$(CHAIN_DIR)/stitched.v $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/check_chains.log 2>&1
+	python3 scripts/scan_shift.py $(CHAIN_DIR)/stitched.v $(REPORTS)/scan_chains.rpt $(CHAIN_DIR)/broken --break 5 \
+	  > $(LOGS)/check_chains_broken.log 2>&1; test $$? -eq 1
+	cat $(LOGS)/check_chains_broken.log
+	grep -q "^5 .* FAIL$$" $(LOGS)/check_chains_broken.log
+	test "$$(grep -c ' FAIL$$' $(LOGS)/check_chains_broken.log)" -eq 1
 
 # checks
 check-floorplan: $(RESULTS)/4_place.odb

@@ -59,8 +59,8 @@ proc fail {message} {
 }
 
 # worst and total slack of each clock, and the worst paths
-proc report_placed_timing {} {
-  set summary [open [report_file place_slack.rpt] w]
+proc report_placed_timing {{prefix place}} {
+  set summary [open [report_file ${prefix}_slack.rpt] w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set wns 0.0
@@ -76,11 +76,11 @@ proc report_placed_timing {} {
     puts $summary [format "%-10s worst %s wns %.1f tns %.1f failing %d" $name $worst_slack $wns $tns [llength $paths]]
   }
   close $summary
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap input fanout} -digits 1 > [report_file place_setup.rpt]
-  report_checks -path_delay min -group_path_count 3 -digits 1 > [report_file place_hold.rpt]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_electrical.rpt]
-  report_tns > [report_file place_tns.rpt]
-  report_wns >> [report_file place_tns.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input fanout} -digits 1 > [report_file ${prefix}_setup.rpt]
+  report_checks -path_delay min -group_path_count 3 -digits 1 > [report_file ${prefix}_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${prefix}_electrical.rpt]
+  report_tns > [report_file ${prefix}_tns.rpt]
+  report_wns >> [report_file ${prefix}_tns.rpt]
 }
 
 proc find_site {name} {
@@ -91,4 +91,31 @@ proc find_site {name} {
     }
   }
   error "no site $name"
+}
+
+# worst and total setup and hold slack of each clock at each corner
+proc report_corner_slack {prefix} {
+  set summary [open [report_file ${prefix}_corner_slack.rpt] w]
+  puts $summary [format "%-6s %-9s %-6s %10s %10s %12s %8s" corner clock check worst_ps wns_ps tns_ps failing]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach {check delay} {setup max hold min} {
+        set worst [find_timing_paths -path_delay $delay -scenes $corner -path_group $name -group_path_count 1]
+        set worst [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+        set wns 0.0
+        set tns 0.0
+        set paths [find_timing_paths -path_delay $delay -scenes $corner -path_group $name \
+          -group_path_count 100000 -slack_max 0]
+        foreach path $paths {
+          set slack [get_property $path slack]
+          set wns [expr {min($wns, $slack)}]
+          set tns [expr {$tns + $slack}]
+        }
+        puts $summary [format "%-6s %-9s %-6s %10s %10.1f %12.1f %8d" $corner $name $check $worst $wns $tns [llength $paths]]
+      }
+    }
+  }
+  close $summary
 }

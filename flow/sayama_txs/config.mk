@@ -19,6 +19,8 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 SYNTH_VTS ?= RVT LVT
 PNR_VTS ?= RVT LVT SLVT
 vt_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+vt_fast_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib.gz))) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+vt_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 vt_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
@@ -40,3 +42,17 @@ M7_RESERVED_SHARE := 0.334
 
 # placement
 PLACE_DENSITY := 0.68
+
+# clock tree
+# The crossing registers of clk_core sit this much later than the others.
+CTS_LATE_BRANCH := 45
+CTS_CORE_TARGET := 405
+CTS_DIVIDED_TARGET := 478
+CTS_ARGS :=
+HOLD_MARGIN := 10
+
+# routing
+# Global routing holds back a quarter of each layer's capacity, as the
+# platform does, but less of M6, which carries the read data over the staging
+# macros where M1 to M4 are blocked.
+ROUTE_ADJUSTMENTS := M2-M7 0.25 M6 0.10

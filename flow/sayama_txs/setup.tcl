@@ -3,8 +3,20 @@ set_thread_count $::env(THREADS)
 foreach lef $::env(PNR_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(PNR_LIBS) {
-  read_liberty $lib
+# Stages after the tree set corners to {slow fast} before this file and are
+# timed at both.
+if {[info exists corners] && [llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach lib $::env(PNR_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(PNR_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(PNR_LIBS) {
+    read_liberty $lib
+  }
 }
 
 source $::env(FLOW_LIB)/stage.tcl

@@ -1,0 +1,298 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_LIB)/clocks.tcl
+load_stage
+source $::env(FLOW_DIR)/timing.tcl
+set block [ord::get_db_block]
+
+# crossing registers
+lassign [crossing_cells clk_core clk_div2] core_div2 div2_partners
+lassign [crossing_cells clk_core clk_div4] core_div4 div4_partners
+set late_core [lsort -unique [concat $core_div2 $core_div4]]
+set other_core {}
+foreach name [domain_cells clk_core] {
+  if {$name ni $late_core} {
+    lappend other_core $name
+  }
+}
+puts "crossing registers: [llength $late_core] of clk_core, [llength $div2_partners] of clk_div2, [llength $div4_partners] of clk_div4"
+
+# macros off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, far
+# earlier than the registers they exchange data with, so their clock pins are
+# left out here and hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# root cluster
+# Each clock mux stands beside its root buffer. The dividers and the inverters
+# after them stand beside the divided muxes and take the core clock ahead of
+# the core root buffer, so that the divided trees start as early as the
+# counter allows.
+set core_root [$block findInst u_clocking.u_core_mux.u_root]
+set muxed_core [[$core_root findITerm A] getNet]
+set dividers {}
+foreach name {u_core_mux u_div2_mux u_div4_mux} {
+  set root [$block findInst u_clocking.$name.u_root]
+  set mux [driver_of [[$root findITerm A] getNet]]
+  swap_flavour $mux SL
+  place_beside $mux $root -1.0 0.27
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set inverter [driver_of [$iterm getNet]]
+    if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} continue
+    set divider [driver_of [[$inverter findITerm A] getNet]]
+    if {$divider eq "NULL" || ![string match u_clocking.div*_source* [$divider getName]] || $divider in $dividers} continue
+    swap_flavour $inverter SL
+    swap_flavour $divider SL
+    place_beside $inverter $root -2.0 0.54
+    place_beside $divider $root -4.5 0.54
+    [$divider findITerm CLK] disconnect
+    [$divider findITerm CLK] connect $muxed_core
+    lappend dividers $divider $inverter
+  }
+}
+if {[llength $dividers] != 4} {
+  fail "expected two dividers ahead of the divided muxes, found [expr {[llength $dividers] / 2}]"
+}
+
+# The lockup latch after a divider in its chain runs on the divider's clock.
+set divider_latches {}
+foreach {divider inverter} $dividers {
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      lappend divider_latches [$iterm getInst]
+    }
+  }
+}
+foreach latch $divider_latches {
+  $latch setDoNotTouch 0
+  [$latch findITerm CLK] disconnect
+  [$latch findITerm CLK] connect $muxed_core
+  place_beside $latch $core_root -7.0 0.54
+}
+
+# sink list for the window reports
+set divider_names [lmap {divider inverter} $dividers {$divider getName}]
+set sinks [open [report_file clock_sinks.txt] w]
+foreach clock {clk_core clk_div2 clk_div4} {
+  set crossing [dict create]
+  foreach name [switch $clock {
+    clk_core {set late_core}
+    clk_div2 {set div2_partners}
+    clk_div4 {set div4_partners}
+  }] {
+    dict set crossing $name 1
+  }
+  foreach name [domain_cells $clock] {
+    set kind [expr {[dict exists $crossing $name] ? "crossing" : "other"}]
+    if {$name in $divider_names} {
+      set kind divider
+    }
+    puts $sinks "$clock $kind $name"
+  }
+}
+close $sinks
+
+# The divider's scan output runs to the next flop of its chain; a buffer keeps
+# that wire off the divided clocks.
+foreach {divider inverter} $dividers {
+  set output [$divider findITerm QN]
+  set others {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+      lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $others]} {
+    lassign [$divider getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others -location [list [um $x] [um [expr {$y + [dbu 0.27]}]]] \
+      -buffer_name [$divider getName]_scan -net_name [$divider getName]_scan_net
+  }
+}
+
+# port buffer
+set port_pin [[lindex [[lindex [[$block findNet clk_core] getBTerms] 0] getBPins] 0] getBBox]
+set port_x [um [expr {([$port_pin xMin] + [$port_pin xMax]) / 2}]]
+set port_y [um [expr {[$port_pin yMax]}]]
+set port_net [$block findNet clk_core]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_core_port]
+set port_buffer_net [odb::dbNet_create $block clk_core_port_net]
+$port_buffer_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+$port_buffer setLocation [dbu $port_x] [dbu [expr {$port_y + 2.0}]]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+
+# tree
+# The crossing registers of clk_core get their late branch as latency, which
+# the tree builder builds as skew.
+set late_pins [get_pins -quiet [lmap name $late_core {string cat $name /CLK}]]
+set_clock_latency $::env(CTS_LATE_BRANCH) $late_pins
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $tree_buffers
+# The clock gates may be copied near their registers, which keeps the gated
+# branches of clk_div2 shallow; the copies keep their form afterwards too.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none \
+  -latency_as_skew -clone_clock_gates {*}$::env(CTS_ARGS)
+set_dont_use $slvt_cells
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The tree builder buffers the port wire again on both sides of the port
+# buffer; the port buffer alone drives the core mux.
+set core_mux [driver_of $muxed_core]
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect $port_net
+foreach iterm [$core_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  while {$net ne $port_net && [driver_of $net] ne "NULL" && [string match BUF* [[[driver_of $net] getMaster] getName]]} {
+    set net [[[driver_of $net] findITerm A] getNet]
+  }
+  if {$net eq $port_net} {
+    $iterm disconnect
+    $iterm connect [[$port_buffer findITerm Y] getNet]
+  }
+}
+
+# The tree builder balances the dividers and their latches with the core
+# registers; they go back onto the core mux output, and the delay chain it
+# built for them comes out.
+foreach inst [concat [lmap {divider inverter} $dividers {set divider}] $divider_latches] {
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $muxed_core
+}
+foreach latch $divider_latches {
+  $latch setDoNotTouch 1
+}
+puts "removed [remove_dangling_buffers] buffers ahead of the dividers"
+
+# macros onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf of clk_core's other registers. Its read data
+# goes to those registers, and its buffer and pin load put it near the late
+# branch all the same.
+set macro_insts [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]]
+foreach inst $macro_insts {
+  set pins {}
+  foreach iterm $macro_clocks {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set leaf [nearest_leaf $x $y $other_core]
+  if {$leaf eq "NULL"} {
+    fail "no clock leaf near [$inst getName]"
+  }
+  set feed [[[driver_of $leaf] findITerm A] getNet]
+  set name "[$inst getName]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {[$box xMin] - [dbu 3.0]}] $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# core insertion
+# The tree comes out shorter than the planned mean; buffers after the core
+# root buffer delay the whole core tree, and not the dividers, until the other
+# registers' mean reaches the target.
+set other_pins {}
+set sink_list [open [report_file clock_sinks.txt]]
+while {[gets $sink_list line] >= 0} {
+  lassign $line domain kind name
+  if {$domain eq "clk_core" && $kind eq "other"} {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin]} {
+      lappend other_pins $pin
+    }
+  }
+}
+close $sink_list
+for {set added 0} {$added < 4} {incr added} {
+  set mean [sampled_latency $other_pins clk_core slow 20]
+  puts [format "core mean at slow %.1f ps" $mean]
+  if {$mean > $::env(CTS_CORE_TARGET) - 8} {
+    break
+  }
+  delay_root $core_root BUFx16f_ASAP7_75t_SL core_delay_$added $added
+  estimate_parasitics -placement
+}
+
+# divided insertion
+# A divided tree that comes out early gets buffers after its root buffer in
+# the same way, up to its target.
+foreach {clock name} {clk_div2 u_div2_mux clk_div4 u_div4_mux} {
+  set root [$block findInst u_clocking.$name.u_root]
+  set pins [get_pins -quiet [lmap cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {string cat [get_full_name $cell] /CLK}]]
+  for {set added 0} {$added < 4} {incr added} {
+    set mean [sampled_latency $pins $clock slow 10]
+    puts [format "$clock mean at slow %.1f ps" $mean]
+    if {$mean > $::env(CTS_DIVIDED_TARGET) - 8} {
+      break
+    }
+    delay_root $root BUFx16f_ASAP7_75t_SL ${name}_delay_$added $added
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set domain_clocks {clk_core clk_core clk_div2 clk_div2 clk_div4 clk_div4}
+report_clock_windows [report_file clock_sinks.txt] $domain_clocks [report_file cts_windows_tree.rpt]
+
+# constraints again, with port budgets from the tree
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup, then hold at both corners
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_placed_timing cts
+report_corner_slack cts
+report_clock_windows [report_file clock_sinks.txt] $domain_clocks [report_file cts_windows.rpt]
+report_design_area > [report_file cts_area.rpt]
+check_supplies
+save_stage

@@ -1,0 +1,30 @@
+# Insertion and skew of each domain at both corners, in the mode that MODE
+# names, on the database in STAGE_INPUT. Routed databases are extracted.
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_LIB)/clocks.tcl
+set ::clock_tree_built 1
+read_db $::env(STAGE_INPUT)
+read_sdc constraints/$::env(TOP)_$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+if {$::env(MODE) eq "shift"} {
+  set clocks {clk_core scan_clk clk_div2 scan_clk clk_div4 scan_clk}
+} else {
+  set clocks {clk_core clk_core clk_div2 clk_div2 clk_div4 clk_div4}
+}
+report_clock_windows [report_file clock_sinks.txt] $clocks [report_file clock_$::env(MODE).rpt]
+puts [exec cat [report_file clock_$::env(MODE).rpt]]
