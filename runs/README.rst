@@ -37,16 +37,15 @@ record of each run is beside this table.
      - 16
      - not routed
      - 17,264 (cells and macros, 64% of the core)
-
    * - `route-1`_
      - not committed
      - routed, extracted, GDS
-     - met / met / met
+     - +20.3 / +227.9 / +120.3
      - 0
-     - met at SS and FF
-     - 0 (four gcell edges one track over the held-back capacity)
+     - met at SS and FF in both modes (by the flow's own timing)
+     - 0 (15 gcell edges one track over the held-back capacity)
      - 0
-     - 18,544 (cells and macros, 69% of the core)
+     - 18,878 (cells and macros, 70% of the core)
 
 .. _trial-place: trial_place.rst
 .. _ci-2: ci_2.rst
