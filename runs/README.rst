@@ -38,7 +38,7 @@ record of each run is beside this table.
      - not routed
      - 17,264 (cells and macros, 64% of the core)
    * - `route-1`_
-     - not committed
+     - e9adf75 (RTL of dab1466)
      - routed, extracted, GDS
      - +20.3 / +227.9 / +120.3
      - 0

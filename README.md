@@ -22,9 +22,10 @@ column in the middle with the reserved M7 bands shaded, lanes at the east.
 
 The full-size design (eight planes, 14 macros) is written, its testbench
 passes in both simulators with every mutant bar met, and it is placed at the
-specification's targets with ideal clocks. Clock trees, scan stitching,
-routing, GDS and the whole sign-off run are not done yet, so the design is not
-signed off. Figures come from the runs named in the table, at the commits
+specification's targets with ideal clocks. A first routed layout with
+stitched scan chains, clock trees and GDS meets setup and hold in both modes
+at every corner by the sign-off command's slack check; the whole sign-off run
+has not been made, so the design is not signed off. Figures come from the runs named in the table, at the commits
 given there; `runs/` has a record of each.
 
 | Target | Specification | Measured | Run, commit |
@@ -43,17 +44,28 @@ given there; `runs/` has a record of each.
 | Placed instances | about 80,000 | 76,593 before the clock tree | ci-2, dab1466 |
 | Early sign-off on the placed design | lock, taps, constraints | PARTIAL, all 5 checks pass | ci-2, dab1466 |
 | Ownership and bank-pipeline models | no error | no error (3.36 M and 1.84 M states) | model, 88276df |
-| Setup and hold at SS and FF, routed, extracted | no negative slack | not run | |
-| Clock insertion and skew | 380 / 450 ps, 60 ps | not run | |
+| Setup and hold at SS, TT and FF, routed, extracted, both modes (sign-off slack check) | no negative slack | 42 of 42 items pass; setup at SS +24.3 / +249.1 / +133.3 ps, worst hold +11.0 ps | route-1, e9adf75 |
+| Clock insertion, functional mode at SS | 380 ps core, 450 ps divided | 380.4, 466.5 (div2), 452.3 (div4) ps | route-1, e9adf75 |
+| Clock skew within each domain at SS | 60 ps | 57.0, 11.3, 9.9 ps | route-1, e9adf75 |
+| Skew between clk_core and each divided clock at the crossing registers | 60 ps | 66.7 ps (div2, missed), 51.2 ps (div4) | route-1, e9adf75 |
+| Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 | route-1, e9adf75 |
+| Router DRC after detailed routing | none | 0 | route-1, e9adf75 |
+| Port buffers (sign-off electrical check) | every port | 7 `pb_cell_valid` ports without a buffer | route-1, e9adf75 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Coverage | 90% of lines and branches | not measured | |
 
 Open:
 
-- Clock trees, scan stitching, routing, GDS and the whole sign-off run in
-  both modes; these come next, and with them the review rows R5 (clock
-  windows) and R8 (grid and IR drop), whose runs need the routed layout.
+- The whole sign-off run in both modes has not been made; IR drop, DRC,
+  LVS, equivalence of the final netlist and netlist simulation are not run.
+  The review rows R5 (clock windows) and R8 (grid and IR drop) get their runs
+  there.
+- The skew between clk_core and clk_div2 at the crossing registers is 66.7 ps
+  at SS against 60 ps; the clock-gated div2 branches are the deepest.
+- Seven `pb_cell_valid` ports drive the clock gates' enables with no port
+  buffer, which the sign-off electrical check fails.
+- The routed flow is not yet part of CI, which stops after placement.
 - Coverage is measured from RTL freeze on.
 - The design holds about 77,000 placed instances before the clock tree
   against about 80,000 planned; eight planes is the upper bound of the
