@@ -68,7 +68,8 @@
       "+test=estimator +seed=6",
       "+test=registers +seed=7",
       "+test=config +seed=8",
-      "+test=churn +seed=9"
+      "+test=churn +seed=9",
+      "+test=refusals +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,7 @@ runs=(
   "+test=registers +seed=7"
   "+test=config +seed=8"
   "+test=churn +seed=9"
+  "+test=refusals +seed=10"
 )
 
 # kit cells that the RTL instantiates

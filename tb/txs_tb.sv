@@ -105,6 +105,7 @@ module txs_tb;
   );
 
   longint now = 0;
+  bit     frozen = 0;
 
   // errors
   int errors = 0;
@@ -374,6 +375,7 @@ module txs_tb;
   int     churn_shadowed = 0;
   int     churn_stops = 0;
   int     est_large = 0;
+  int     est_saturated = 0;
 
   // estimator
   int     est_word = 0;
@@ -402,7 +404,7 @@ module txs_tb;
   // ------------------------------------------------------------------
   always @(posedge clk_core) begin
     now = now + 1;
-    if (aligned) begin
+    if (aligned && !frozen) begin
       mark_r1_pbl16 = 0;
       mark_r1_pbl2 = 0;
       mark_r3_sent = '0;
@@ -618,7 +620,10 @@ module txs_tb;
         fail($sformatf("sched_out_last is %b on word %0d", sched_out_last, d));
       if (!dests[d].visit(lo - 8, e - 4, sched_out_data, shifts, note))
         fail($sformatf("estimate of destination %0d: %s", d, note));
-      for (int c = 0; c < 4; c++) if (sched_out_data[16*c + 15]) est_large++;
+      for (int c = 0; c < 4; c++) begin
+        if (sched_out_data[16*c + 15]) est_large++;
+        if (sched_out_data[16*c +: 16] == 16'hFFFF) est_saturated++;
+      end
       est_prev_out = e;
       est_words_total++;
       est_word = d == 255 ? 0 : d + 1;
@@ -1063,6 +1068,13 @@ module txs_tb;
     swap_due_by = -1;
   endtask
 
+  function automatic logic [1023:0] all_outputs();
+    return 1024'({scan_out, enq_ready, pb_req_valid, pb_req_voq, lane_data, lane_ctrl,
+                  axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid,
+                  axil_rdata, axil_rresp, sched_out_valid, sched_out_data, sched_out_last,
+                  sched_out_swap_done});
+  endfunction
+
   // AXI master, one access at a time
   task automatic axi_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strobe,
                            output logic [1:0] resp);
@@ -1475,6 +1487,26 @@ module txs_tb;
     for (int i = 0; i < 4; i++) expected[$sformatf("R13 phase%0d", i)] = r13[i];
     $display("covers: %0d of 64 write-back frame and edge combinations lie inside the guard", r2);
 
+    // 32-cycle guards on both pairs of start phases, with one 33-cycle guard
+    // between them. A 32-cycle guard that starts on phase 3 has plane 7's
+    // fetch slot in its last cycle.
+    begin
+      int late = 0;
+      for (int i = 0; i < 2; i++) begin
+        @(hdr_event);
+        write_reg(A_CONFIG, 32'h1008_0020);
+        repeat (4) begin
+          @(hdr_event);
+          if (cur_g == 32 && ph(cur_s) == 3) late++;
+        end
+        if (i == 0) begin
+          @(hdr_event);
+          write_reg(A_CONFIG, 32'h1008_0021);
+        end
+      end
+      if (late == 0) fail("no 32-cycle guard started on phase 3");
+    end
+
     // R9: a load finishing in the last slot waits a pass; a second load
     // while the swap is pending is refused
     bring_up(CONFIG_RESET, 32'h0000_0403, 32'h0101_0101);
@@ -1771,8 +1803,8 @@ module txs_tb;
     make_table(2, 0, 64);
     load_table(2);
     wait_valid_table();
-    for (int epoch = 0; epoch < 4; epoch++) begin
-      int shift = epoch == 1 ? 0 : epoch == 2 ? 1 : 4;
+    for (int epoch = 0; epoch < 5; epoch++) begin
+      int shift = epoch == 1 ? 0 : epoch == 2 ? 1 : epoch == 4 ? 15 : 4;
       // quiet window: after word 255, well ahead the next epoch
       while (!(est_word == 0 && epochs_seen > epoch - 1 && now > est_epoch_lo + 8)) @(negedge clk_core);
       if (epoch == 3) begin
@@ -1780,15 +1812,28 @@ module txs_tb;
         @(hdr_event);
         write_reg(A_CONFIG, 32'h1001_012C);
       end
+      if (epoch == 4) begin
+        @(hdr_event);
+        write_reg(A_CONFIG, 32'h1008_0060);
+      end
       write_reg(A_FRAME, {20'h0, 4'(shift), 8'h07});
-      for (int i = 0; i < 150 && now < est_epoch_first + 16384 - 800; i++) begin
-        int d = int'($urandom_range(255));
-        enqueue(4 * d + int'($urandom_range(3)), 1 + int'($urandom_range(127)));
+      if (epoch == 4) begin
+        // 128-cell descriptors at full rate take the arrivals of VOQ (5,1)
+        // past 65,535 in the banks, then keep them there for several passes
+        // of the table, so that the planes that own it saturate them too
+        for (int i = 0; i < 1400 && now < est_epoch_first + 16384 - 800; i++)
+          enqueue(4 * 5 + 1, 128);
+      end else begin
+        for (int i = 0; i < 150 && now < est_epoch_first + 16384 - 800; i++) begin
+          int d = int'($urandom_range(255));
+          enqueue(4 * d + int'($urandom_range(3)), 1 + int'($urandom_range(127)));
+        end
       end
       words_before = est_words_total;
       while (epochs_seen <= epoch) @(negedge clk_core);
     end
-    if (est_words_total < 1024) fail($sformatf("%0d estimates in four epochs", est_words_total));
+    if (est_words_total < 1280) fail($sformatf("%0d estimates in five epochs", est_words_total));
+    if (est_saturated == 0) fail("no estimate of 65,535 after the saturating epoch");
     // the last word of an epoch leaves long before the epoch's 4,096 clk_div4
     // cycles end, so the epoch that has just given word 255 is still running
     if (now - est_epoch_first > 16384 - 2000) fail("EPOCH_COUNT read too near the end of an epoch");
@@ -1896,6 +1941,33 @@ module txs_tb;
     expect_reg(A_QUANTUM, QUANTUM_RESET);
     expect_reg(A_DESC_LO, last_desc[31:0]);
     expect_reg(A_DESC_HI, {16'h0, last_desc[47:32]});
+
+    // scan mode with scan_clk held low: clk_core and div_align reach no
+    // register, so every output holds while the slots would run on
+    begin
+      logic [1023:0] held;
+
+      // enter and leave at phase 3, where all three clocks are low, and stay
+      // longer than a slot, which would otherwise send a header
+      while (ph(now) != 3) @(negedge clk_core);
+      frozen = 1;
+      test_mode = 1;
+      held = all_outputs();
+      for (int i = 0; i < 256; i++) begin
+        div_align = i >= 20 && i < 24;
+        @(negedge clk_core);
+        if (all_outputs() !== held) begin
+          fail($sformatf("an output moved in scan mode, %0d cycles after test_mode rose", i + 1));
+          break;
+        end
+      end
+      while (ph(now) != 3) @(negedge clk_core);
+      test_mode = 0;
+      frozen = 0;
+    end
+    cycles(40);
+    expect_reg(A_STATUS, 32'h1, 32'h10F);
+    expect_reg(A_QUANTUM, QUANTUM_RESET);
   endtask
 
   task automatic test_config();
@@ -2059,6 +2131,33 @@ module txs_tb;
              churn_shadowed, churn_stops, est_large, lost_seen);
   endtask
 
+  // a load left pending through one pass of 256 slots of 1,153 cycles, while
+  // a new load starts, and is refused, in every clk_div4 cycle
+  task automatic test_refusals();
+    bring_up(32'h1008_03FF, FRAME_RESET, QUANTUM_RESET);
+    make_table(0, 0, 256);
+    load_table(-1);
+    cycles(40);
+    if (!tables.pending) fail("the load left no swap pending");
+    for (int part = 0; part < 2; part++) begin
+      int target = part == 0 ? 30000 : 65535;
+      to_div4();
+      sched_in_valid = 1;
+      sched_in_first = 1;
+      sched_in_data = tbl_entries[0][63:0];
+      while (tables.refused < target && tables.pending) to_div4();
+
+      // a few more starts once the count has saturated
+      if (part == 1) repeat (8) to_div4();
+      sched_in_valid = 0;
+      sched_in_first = 0;
+      if (!tables.pending) fail("the swap took effect during the refused loads");
+      cycles(40);
+      expect_reg(A_REFUSED, 32'(tables.refused));
+    end
+    expect_reg(A_STATUS, 32'h5, 32'h7);
+  endtask
+
   // ------------------------------------------------------------------
   // run control
   // ------------------------------------------------------------------
@@ -2085,6 +2184,7 @@ module txs_tb;
       "registers": test_registers();
       "config": test_config();
       "churn": test_churn();
+      "refusals": test_refusals();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(64);
