@@ -119,6 +119,7 @@ module txs_tb;
   // core edges and the frame phase
   bit     aligned = 0;
   longint phase_zero_edge = 0;
+  longint edges_checked_from = 0;
 
   function automatic int ph(longint c);
     return int'(((c - phase_zero_edge) % 4 + 4) % 4);
@@ -436,7 +437,7 @@ module txs_tb;
   // edges; this is also how the divider phase set by div_align is checked
   task automatic check_clock_domains(longint c);
     int p_c = ph(c);
-    if (c > core_release + 8 || core_release < 0) begin
+    if (c >= edges_checked_from && (c > core_release + 8 || core_release < 0)) begin
       if (p_c != 0 && p_c != 2) begin
         if (enq_ready !== prev_enq_ready) fail("enq_ready moved off a clk_div2 edge");
         if (pb_req_valid !== prev_pb_req_valid) fail("pb_req_valid moved off a clk_div2 edge");
@@ -1024,8 +1025,12 @@ module txs_tb;
       div_align = 1;
       @(negedge clk_core);
       div_align = 0;
+      // output edges are judged only from the first aligned edge, because up
+      // to the load the divided clocks still rise on the old phase, which is
+      // unknown after power-up
       if (i == 0) begin
         phase_zero_edge = now + 2;
+        edges_checked_from = phase_zero_edge;
         aligned = 1;
       end
       cycles(23);
