@@ -231,17 +231,48 @@ SRAMs' M4 supply pins. M6 and M8 are both horizontal, so the M7 straps are what
 brings current down from M8; the reserved M7 bands lie between them and never
 over the staging macros.
 
-The estimate before the grid is drawn: the macros draw 22 mW (four banks at
-2.0, eight staging macros at 1.5, two tables at 1.0), and the logic about
-40 mW at the sustained workload (80,000 cells, an activity of about 0.1 and
-the clock tree), so about 62 mW, or 89 mA at 0.7 V. The limit of 3% is 21 mV,
-so the grid must show less than 0.24 ohm from the bumps to the average cell.
-On a mesh of M8 and M9 straps fed from bumps about 50 um apart this is met with
-margin, and the staging columns draw their 12 mW straight down through the M7
-straps above them rather than sideways along M6. These figures rest on
-typical-only macro views and are estimates; the sign-off run gives the
-measured drop.
+.. list-table::
+   :header-rows: 1
 
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 1.088
+     - 21.6
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+
+The estimate before the grid was drawn took the macros at 22 mW (four banks at
+2.0, eight staging macros at 1.5, two tables at 1.0) and the logic at about
+40 mW, so about 62 mW, or 89 mA at 0.7 V. The limit of 3% is 21 mV. The first
+sign-off run measured 96 mW on the sustained workload, and its grid, with M8
+and M9 straps 1.6 um wide every 21.6 um and M7 straps 0.544 um wide, dropped
+30.5 mV on VDD and 40.4 mV on VSS. The metal above M6 is thin in this kit
+(0.4 ohm a square), so the mesh of the top two layers held most of the drop
+between the bumps. M8 and M9 carry nothing else, so their straps are now as
+wide as the layers allow and three times as dense, and the M7 straps twice as
+wide. These figures rest on typical-only macro views and are estimates.
 
 Clock plan
 ----------
@@ -284,10 +315,13 @@ flip-flops sit early on the core tree, so that the counter's clock-to-output
 and the divided trees add up to the 450 ps mean.
 
 Transfers between the three clocks are single-cycle paths timed at one core
-period with the capture clock's setup uncertainty. A project script measures,
-at every corner and mode, the mean insertion and skew of each domain and the
-arrival skew between clk_core and each divided clock at the crossing
-registers.
+period with the capture clock's setup uncertainty. No transfer between them
+is a multicycle path. A project script measures, at every corner and mode, one
+corner a session, the mean insertion and skew of each domain and the arrival
+skew between clk_core and each divided clock at the crossing registers. It
+fails where a skew exceeds 60 ps, and, at the slow corner in functional mode,
+where the clk_core mean lies more than 10 ps from 380 ps or a divided register
+lies outside 420 to 470 ps.
 
 
 Resets

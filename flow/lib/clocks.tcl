@@ -129,6 +129,21 @@ proc delay_root {root master name index} {
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
   place_beside $buffer $root [expr {1.0 + $index}] -0.27
+  return $buffer
+}
+
+# Takes out a buffer that delay_root put in.
+proc undo_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 # The output net of the clock buffer nearest to a point among those that
@@ -186,8 +201,8 @@ proc summary {values} {
 # divided clock. The dividers sit early on purpose and are listed apart, out of
 # the domain's figures. Domains and crossing registers come from the list that the
 # tree stage writes; $clocks maps a domain to the clock that reaches it in
-# this mode.
-proc report_clock_windows {sink_list clocks out_file} {
+# this mode. A report of one corner may name it in $label.
+proc report_clock_windows {sink_list clocks out_file {label ""}} {
   set groups [dict create]
   set stream [open $sink_list]
   while {[gets $stream line] >= 0} {
@@ -211,6 +226,10 @@ proc report_clock_windows {sink_list clocks out_file} {
     }
   }
   set corners [lmap scene [sta::scenes] {$scene name}]
+  set names [dict create]
+  foreach corner $corners {
+    dict set names $corner [expr {$label ne "" && [llength $corners] == 1 ? $label : $corner}]
+  }
 
   set out [open $out_file w]
   puts $out [format "%-6s %-9s %-9s %6s %8s %8s %8s %8s" corner domain sinks count mean_ps min_ps max_ps skew_ps]
@@ -224,10 +243,10 @@ proc report_clock_windows {sink_list clocks out_file} {
           set all [concat $all $values]
         }
         lassign [summary $values] count mean low high
-        puts $out [format "%-6s %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $corner $domain $kind $count $mean $low $high [expr {$high - $low}]]
+        puts $out [format "%-6s %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" [dict get $names $corner] $domain $kind $count $mean $low $high [expr {$high - $low}]]
       }
       lassign [summary $all] count mean low high
-      puts $out [format "%-6s %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $corner $domain all $count $mean $low $high [expr {$high - $low}]]
+      puts $out [format "%-6s %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" [dict get $names $corner] $domain all $count $mean $low $high [expr {$high - $low}]]
     }
   }
 
@@ -240,7 +259,7 @@ proc report_clock_windows {sink_list clocks out_file} {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         set latency [pin_latency $pin [dict get $clocks clk_core] $corner]
-        puts $out [format "%-6s %-40s %8s %8s" $corner [get_full_name $pin] [dict get $clocks clk_core] \
+        puts $out [format "%-6s %-40s %8s %8s" [dict get $names $corner] [get_full_name $pin] [dict get $clocks clk_core] \
           [expr {$latency eq "" ? "none" : [format %.1f $latency]}]]
       }
     }
@@ -254,7 +273,7 @@ proc report_clock_windows {sink_list clocks out_file} {
       if {![dict exists $clocks $domain]} continue
       lassign [summary [expr {[dict exists $arrivals "$corner $domain crossing"] ? [dict get $arrivals "$corner $domain crossing"] : {}}]] - - low high
       set skew [expr {max(abs($high - $core_low), abs($core_high - $low))}]
-      puts $out [format "%-6s %-9s %6.1f-%-7.1f %6.1f-%-7.1f %12.1f" $corner $domain $core_low $core_high $low $high $skew]
+      puts $out [format "%-6s %-9s %6.1f-%-7.1f %6.1f-%-7.1f %12.1f" [dict get $names $corner] $domain $core_low $core_high $low $high $skew]
     }
   }
   close $out

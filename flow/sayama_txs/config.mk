@@ -20,6 +20,7 @@ SYNTH_VTS ?= RVT LVT
 PNR_VTS ?= RVT LVT SLVT
 vt_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 vt_fast_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib.gz))) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+vt_typical_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 vt_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 vt_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
@@ -45,9 +46,13 @@ PLACE_DENSITY := 0.68
 
 # clock tree
 # The crossing registers of clk_core sit this much later than the others.
-CTS_LATE_BRANCH := 45
-CTS_CORE_TARGET := 405
-CTS_DIVIDED_TARGET := 478
+# The targets are the slow-corner means of clk_core's other registers and of
+# the divided registers, in ps, which put the mean of all clk_core registers
+# near 380 ps and keep the divided registers within the crossing skew of the
+# late branch.
+CTS_LATE_BRANCH := 37
+CTS_CORE_TARGET := 374
+CTS_DIVIDED_TARGET := 447
 CTS_ARGS :=
 HOLD_MARGIN := 10
 

@@ -64,6 +64,20 @@ if {[llength $dividers] != 4} {
   fail "expected two dividers ahead of the divided muxes, found [expr {[llength $dividers] / 2}]"
 }
 
+# clk_div2's gated branches make it the deepest tree, and no delay is added
+# to it later. Its root buffer and the inverter after its divider are sized
+# up to bring it within the crossing skew of clk_core's late branch.
+set div2_root [$block findInst u_clocking.u_div2_mux.u_root]
+$div2_root setDoNotTouch 0
+$div2_root swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+$div2_root setDoNotTouch 1
+$div2_root setPlacementStatus PLACED
+foreach {divider inverter} $dividers {
+  if {[string match *div2* [$divider getName]]} {
+    $inverter swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_SL]
+  }
+}
+
 # The lockup latch after a divider in its chain runs on the divider's clock.
 set divider_latches {}
 foreach {divider inverter} $dividers {
@@ -151,7 +165,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 15 -apply_ndr none \
   -latency_as_skew -clone_clock_gates {*}$::env(CTS_ARGS)
 set_dont_use $slvt_cells
 foreach inst [$block getInsts] {
@@ -176,6 +190,12 @@ foreach iterm [$core_mux getITerms] {
     $iterm connect [[$port_buffer findITerm Y] getNet]
   }
 }
+
+# The tree builder also moves the port buffer into the middle of the tree.
+# It goes back beside the port, so that it drives the long wire to the clock
+# muxes and the outside driver sees a short one.
+$port_buffer setLocation [dbu $port_x] [dbu [expr {$port_y + 2.0}]]
+$port_buffer setPlacementStatus PLACED
 
 # The tree builder balances the dividers and their latches with the core
 # registers; they go back onto the core mux output, and the delay chain it
@@ -230,9 +250,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # core insertion
-# The tree comes out shorter than the planned mean; buffers after the core
-# root buffer delay the whole core tree, and not the dividers, until the other
-# registers' mean reaches the target.
+# The tree comes out shorter than the planned mean. Buffers after the core
+# root buffer delay the whole core tree, and not the dividers, while the
+# other registers' mean stays under the target; the last one comes out again
+# if it overshoots by more than the gap that it closed.
 set other_pins {}
 set sink_list [open [report_file clock_sinks.txt]]
 while {[gets $sink_list line] >= 0} {
@@ -245,31 +266,33 @@ while {[gets $sink_list line] >= 0} {
   }
 }
 close $sink_list
-for {set added 0} {$added < 4} {incr added} {
-  set mean [sampled_latency $other_pins clk_core slow 20]
-  puts [format "core mean at slow %.1f ps" $mean]
-  if {$mean > $::env(CTS_CORE_TARGET) - 8} {
-    break
+
+proc delay_to_target {root pins clock target name} {
+  set mean [sampled_latency $pins $clock slow 10]
+  puts [format "$clock mean at slow %.1f ps" $mean]
+  for {set added 0} {$added < 6 && $mean < $target} {incr added} {
+    set master [expr {$added ? "BUFx2_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+    set buffer [delay_root $root $master ${name}_delay_$added $added]
+    estimate_parasitics -placement
+    set longer [sampled_latency $pins $clock slow 10]
+    puts [format "$clock mean at slow %.1f ps with $master" $longer]
+    if {$longer - $target > $target - $mean} {
+      undo_delay $buffer
+      estimate_parasitics -placement
+      puts "$clock: last delay buffer taken out"
+      break
+    }
+    set mean $longer
   }
-  delay_root $core_root BUFx16f_ASAP7_75t_SL core_delay_$added $added
-  estimate_parasitics -placement
 }
+delay_to_target $core_root $other_pins clk_core $::env(CTS_CORE_TARGET) core
 
 # divided insertion
-# A divided tree that comes out early gets buffers after its root buffer in
-# the same way, up to its target.
+# Each divided tree is brought to its target in the same way.
 foreach {clock name} {clk_div2 u_div2_mux clk_div4 u_div4_mux} {
   set root [$block findInst u_clocking.$name.u_root]
   set pins [get_pins -quiet [lmap cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {string cat [get_full_name $cell] /CLK}]]
-  for {set added 0} {$added < 4} {incr added} {
-    set mean [sampled_latency $pins $clock slow 10]
-    puts [format "$clock mean at slow %.1f ps" $mean]
-    if {$mean > $::env(CTS_DIVIDED_TARGET) - 8} {
-      break
-    }
-    delay_root $root BUFx16f_ASAP7_75t_SL ${name}_delay_$added $added
-    estimate_parasitics -placement
-  }
+  delay_to_target $root $pins $clock $::env(CTS_DIVIDED_TARGET) $name
 }
 detailed_placement
 estimate_parasitics -placement

@@ -4,7 +4,8 @@ foreach lef $::env(PNR_LEFS) {
   read_lef $lef
 }
 # Stages after the tree set corners to {slow fast} before this file and are
-# timed at both.
+# timed at both. A report of one corner alone names its libraries in
+# CORNER_LIBS.
 if {[info exists corners] && [llength $corners] > 1} {
   define_corners {*}$corners
   foreach lib $::env(PNR_LIBS) {
@@ -12,6 +13,10 @@ if {[info exists corners] && [llength $corners] > 1} {
   }
   foreach lib $::env(PNR_FAST_LIBS) {
     read_liberty -corner fast $lib
+  }
+} elseif {[info exists ::env(CORNER_LIBS)]} {
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
   }
 } else {
   foreach lib $::env(PNR_LIBS) {
