@@ -1,6 +1,8 @@
-# Insertion and skew of each domain at both corners, in the mode that MODE
-# names, on the database in STAGE_INPUT. Routed databases are extracted.
-set corners {slow fast}
+# Insertion and skew of each domain at the one corner whose libraries
+# CORNER_LIBS names, in the mode that MODE names, on the database in
+# STAGE_INPUT. A generated clock's latency mixes corners when several are
+# loaded, so each corner has a session of its own. Routed databases are
+# extracted.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_LIB)/clocks.tcl
 set ::clock_tree_built 1
@@ -26,5 +28,6 @@ if {$::env(MODE) eq "shift"} {
 } else {
   set clocks {clk_core clk_core clk_div2 clk_div2 clk_div4 clk_div4}
 }
-report_clock_windows [report_file clock_sinks.txt] $clocks [report_file clock_$::env(MODE).rpt]
-puts [exec cat [report_file clock_$::env(MODE).rpt]]
+set out [report_file clock_$::env(MODE)_$::env(CLOCK_CORNER).rpt]
+report_clock_windows [report_file clock_sinks.txt] $clocks $out $::env(CLOCK_CORNER)
+puts [exec cat $out]

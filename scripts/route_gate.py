@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Hold the routed database's gate figures to zero, except where a row of the
+pending list names the item.
+
+Each log holds lines "gate ITEM VALUE" from route_gate.tcl. Slack items fail
+when negative, the others when not zero. The router's DRC report counts its
+markers. A pending row "BLOCK:slack:setup/func/SS" or "BLOCK:routing:*" (with
+* as a wildcard) lets the item through, and is printed.
+
+usage: route_gate.py BLOCK PENDING DRC_REPORT LOG...
+"""
+
+import fnmatch
+import re
+import sys
+
+
+def pending_rows(path, block):
+    rows = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        return rows
+    for line in lines:
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key = line.split()[0]
+        if key.startswith(block + ":"):
+            rows.append((key[len(block) + 1:], line))
+    return rows
+
+
+def main():
+    if len(sys.argv) < 5:
+        sys.exit(__doc__)
+    block, pending, drc_report, logs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    rows = pending_rows(pending, block)
+    figures = {}
+    problems = []
+
+    try:
+        drc_text = open(drc_report).read()
+        figures["routing:router_violations"] = len(re.findall(r"^\s*violation type", drc_text, re.M))
+    except OSError as error:
+        problems.append(f"no router DRC report: {error}")
+
+    for log in logs:
+        try:
+            text = open(log).read()
+        except OSError as error:
+            problems.append(f"no log {log}: {error}")
+            continue
+        found = re.findall(r"^gate (\S+) (-?[\d.]+)$", text, re.M)
+        if not found:
+            problems.append(f"{log} holds no gate figures")
+        if re.search(r"^FAIL", text, re.M):
+            problems.append(f"{log} ends in a failure")
+        for item, value in found:
+            figures[item] = float(value)
+
+    for (mode, corner) in (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")):
+        for check in ("setup", "hold"):
+            if f"slack:{check}/{mode}/{corner}" not in figures:
+                problems.append(f"no {check} slack for {mode} at {corner}")
+    for item in ("constraints", "macros", "supplies", "unrouted"):
+        if item not in figures:
+            problems.append(f"no figure for {item}")
+
+    failures = 0
+    for item, value in sorted(figures.items()):
+        bad = value < 0 if item.startswith("slack:") else value != 0
+        listed = [line for key, line in rows if fnmatch.fnmatchcase(item, key)]
+        if bad and listed:
+            verdict = "PENDING"
+        elif bad:
+            verdict = "FAIL"
+            failures += 1
+        else:
+            verdict = "PASS"
+        print(f"{verdict:8} {item:28} {value:g}")
+        for line in listed if bad else []:
+            print(f"         listed: {line}")
+    for problem in problems:
+        print(f"FAIL     {problem}")
+    failures += len(problems)
+    print(f"route gate: {'FAIL' if failures else 'PASS'} ({len(figures)} figures, {failures} failures)")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
