@@ -25,3 +25,18 @@ SIGNOFF_RUN = signoff run
 # scan replacement against synthesis, with the scan enable held low
 EQUIV_SCAN_RUN = eqcheck --threads $(THREADS) --top $(TOP) $(addprefix --lib ,$(abspath $(PNR_LIBS))) \
   --const scan_en=0 --wall 900 --report report.txt --log check.log
+
+# routed netlist against the RTL, through the synthesized netlist
+# $(1) is the reference to write, the job template, or the job
+comma := ,
+EQUIV_RTL_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(abspath $(PNR_LIBS))) \
+  --remove-port $(EQUIV_RTL_DROP) --findings $(1).findings -o $(1)
+EQUIV_RTL_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+  -e 's|@STAGES@|$(realpath $(RESULTS))/1_synth_stages|' \
+  -e 's|@LIBRARIES@|$(subst $() ,$(comma) ,$(strip $(abspath $(PNR_LIBS))))|' $(TOOLS_DIR)/$(1)
+EQUIV_RTL_SYNTH_JOB = equiv_rtl.yaml
+EQUIV_RTL_ROUTED_JOB = equiv_routed.yaml
+EQUIV_RTL_RUN = eqcheck --config $(1).yaml
+EQUIV_RTL_SUMMARY = grep -h "Verdict: EQUIVALENT"
+EQUIV_DIFFERS = 1
+EQUIV_DIFFERENCE = grep -h -e "Found difference for" -e "Verdict: NOT-EQUIVALENT"
