@@ -14,12 +14,13 @@ export CORE_UTILIZATION ASPECT_RATIO MIN_LAYER MAX_LAYER M7_RESERVED_SHARE PLACE
 export CTS_LATE_BRANCH CTS_CORE_TARGET CTS_DIVIDED_TARGET CTS_ARGS HOLD_MARGIN ROUTE_ADJUSTMENTS
 export PNR_LIBS = $(call vt_libs,$(PNR_VTS)) $(MACRO_LIBS)
 export PNR_FAST_LIBS = $(call vt_fast_libs,$(PNR_VTS)) $(MACRO_LIBS)
+export PNR_TYPICAL_LIBS = $(call vt_typical_libs,$(PNR_VTS)) $(MACRO_LIBS)
 export PNR_LEFS = $(TECH_LEF) $(call vt_lefs,$(PNR_VTS)) $(MACRO_LEFS)
 export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch cts groute shift route final gds check-chains check-chains-broken clock-report check-floorplan check-scan slvt picture early ci clean versions FORCE
+.PHONY: signoff bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad route-gate route-gate-bad check-lockups-bad check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,14 +107,78 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/klayout.lyt
 
 gds: $(RESULTS)/final.gds
 
-# insertion, skew and crossing skew at both corners, in each mode
+# hand-off views
+# Each corner's timing model is written in a session of its own, with only
+# that corner's libraries loaded, from the functional constraints without
+# set_driving_cell, so that no arc carries the slow library's input driver,
+# and without derates, which the top applies to the model itself.
+# The check runs once more on a Liberty with one pin taken out, and must fail.
+VIEWS := build/views
+VIEW_WORK := $(RESULTS)/views
+VIEW_CORNERS := slow typical fast
+VIEW_BROKEN_PIN := lane_ctrl[5]
+VIEW_CHECK = python3 scripts/check_views.py --views $(VIEWS) --top $(TOP) --pins $(VIEW_WORK)/pins.txt \
+  --work $(VIEW_WORK) --reader "$(OPENROAD_RUN)" --tech-lef $(TECH_LEF) --corners $(VIEW_CORNERS)
+view_session = start=$$(date +%s); VIEW=$(1) CORNER_LIBS="$(2)" VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
+  VIEW_SDC=$(VIEW_WORK)/model.sdc $(PNR_RUN) scripts/write_views.tcl > $(LOGS)/views_$(1).log 2>&1 || \
+  { tail -20 $(LOGS)/views_$(1).log; exit 1; }; \
+  echo "views_$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/run_times.txt
+
+views: $(RESULTS)/final.odb | build $(LOGS) $(REPORTS)
+	rm -rf $(VIEWS) $(VIEW_WORK)
+	mkdir -p $(VIEWS) $(VIEW_WORK)
+	scripts/flatten_sdc.py $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
+	scripts/flatten_sdc.py $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $(VIEWS)/$(TOP)_func.sdc > $(VIEW_WORK)/model.sdc
+	$(call view_session,abstract,$(PNR_LIBS))
+	$(call view_session,slow,$(PNR_LIBS))
+	$(call view_session,typical,$(PNR_TYPICAL_LIBS))
+	$(call view_session,fast,$(PNR_FAST_LIBS))
+	$(VIEW_CHECK) > $(REPORTS)/views.rpt 2>&1; status=$$?; cat $(REPORTS)/views.rpt; exit $$status
+	$(VIEW_CHECK) --remove-pin '$(VIEW_BROKEN_PIN)' > $(LOGS)/views_broken.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(LOGS)/views_broken.log
+	test "$$(grep -c '^FAIL' $(LOGS)/views_broken.log)" -eq 1
+	grep '^FAIL liberty_pins_typical' $(LOGS)/views_broken.log | grep -qF '$(VIEW_BROKEN_PIN)'
+
+# insertion, skew and crossing skew at every corner, in each mode, one
+# corner a session, judged against the clock plan; the second target runs the
+# judgement on a report of a tree that missed it, and must fail
 CLOCK_STAGE ?= final
+CLOCK_CORNERS = slow typical fast
 clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
-	for mode in func shift; do \
-	  MODE=$$mode STAGE_INPUT=$(RESULTS)/$(CLOCK_STAGE).odb $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_$$mode.log 2>&1 || \
-	    { tail -20 $(LOGS)/clock_$$mode.log; exit 1; }; \
-	done
-	cat $(REPORTS)/clock_func.rpt $(REPORTS)/clock_shift.rpt
+	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in slow) libs="$(PNR_LIBS)";; fast) libs="$(PNR_FAST_LIBS)";; *) libs="$(PNR_TYPICAL_LIBS)";; esac; \
+	  MODE=$$mode CLOCK_CORNER=$$corner CORNER_LIBS="$$libs" STAGE_INPUT=$(RESULTS)/$(CLOCK_STAGE).odb \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/clock_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/check_clock_windows.py $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(mode)_$(corner).rpt)) \
+	  > $(REPORTS)/clock_windows.rpt; status=$$?; cat $(REPORTS)/clock_windows.rpt; exit $$status
+
+check-clock-windows-bad:
+	python3 scripts/check_clock_windows.py tests/cases/clock_windows/clock_func_slow.rpt; test $$? -eq 1
+
+# the routed database held to zero slack misses, router DRC, unrouted nets,
+# unconstrained endpoints, illegal macros and open supplies, but for the
+# items that signoff/pending lists; the second target feeds the judgement a
+# log with a setup miss, and must fail
+GATE_CORNERS = SS FF
+route-gate: $(RESULTS)/final.odb
+	for mode in func shift; do for corner in $(GATE_CORNERS); do \
+	  case $$corner in SS) libs="$(PNR_LIBS)";; *) libs="$(PNR_FAST_LIBS)";; esac; \
+	  MODE=$$mode GATE_CORNER=$$corner CORNER_LIBS="$$libs" STAGE_INPUT=$(RESULTS)/final.odb \
+	    $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/gate_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/gate_$${mode}_$$corner.log; exit 1; }; \
+	  scripts/check_log.sh $(LOGS)/gate_$${mode}_$$corner.log || exit 1; \
+	done; done
+	grep -h "^pair" $(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_func_$(corner).log) > $(REPORTS)/clock_pairs.rpt
+	python3 scripts/route_gate.py $(BLOCK) signoff/pending $(REPORTS)/route_drc.rpt \
+	  $(foreach mode,func shift,$(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_$(mode)_$(corner).log)) \
+	  > $(REPORTS)/route_gate.rpt; status=$$?; cat $(REPORTS)/route_gate.rpt; exit $$status
+
+route-gate-bad:
+	python3 scripts/route_gate.py $(BLOCK) tests/cases/route_gate/pending tests/cases/route_gate/route_drc.rpt \
+	  $(wildcard tests/cases/route_gate/gate_*.log); test $$? -eq 1
 
 # a shift through every scan chain of the stitched netlist, and once through a
 # chain broken on purpose, which must fail
@@ -133,8 +198,10 @@ check-chains-broken: $(RESULTS)/$(CLOCK_STAGE).odb
 	test "$$(grep -c ' FAIL$$' $(LOGS)/check_chains_broken.log)" -eq 1
 
 # checks
-check-floorplan: $(RESULTS)/4_place.odb
-	$(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; cat $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL|check)" ; exit $$status
+CHECK_STAGE ?= 4_place
+check-floorplan: $(RESULTS)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|check)" $(LOGS)/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
 # The checker refuses linked paths and inputs in its own folder.
 EQUIV_DIR = $(realpath $(RESULTS))/equiv_scan
@@ -145,8 +212,61 @@ check-scan: $(RESULTS)/2_3_scan.odb
 	cd $(EQUIV_DIR) && $(EQUIV_SCAN_RUN) in/synth.v in/scan.v >> $(realpath $(LOGS))/check_scan.log 2>&1 || { tail -20 $(realpath $(LOGS))/check_scan.log; exit 1; }
 	$(EQUIV_SUMMARY) $(LOGS)/check_scan.log
 
-slvt: $(RESULTS)/4_place.odb
-	python3 scripts/slvt_share.py $(RESULTS)/4_place.def
+# The routed netlist against the RTL, in functional mode, in two proofs: the
+# RTL against the synthesized netlist, and that netlist against the routed
+# one, register by register. Both must pass.
+# The RTL ties the scan outputs low, so they come off the reference and off
+# copies of both netlists. The copy of the routed netlist reads each lockup
+# latch as a buffer, because the checker refuses the scan inputs that an
+# ignored latch leaves undriven. This holds in functional mode only, and only
+# while the latch output reaches scan inputs alone, which is not checked here.
+# The broken run swaps the driver of enq_ready for an inverter in the routed
+# netlist, which only the second proof reads, and must end with a difference.
+EQUIV_RTL_DIR = $(realpath $(RESULTS))/equiv_rtl
+EQUIV_RTL_DROP = scan_out
+EQUIV_RTL_LOCKUPS = perl -0777 -pe 's{^ DL[LH]\w+ (scan_lockup_\w+) \(([^;]*)\);}{ \
+    my ($$name, $$pins) = ($$1, $$2); \
+    my ($$d) = $$pins =~ /\.D\(([^()]*)\)/ or die "lockup $$name has no D\n"; \
+    my ($$q) = $$pins =~ /\.Q\(([^()]*)\)/ or die "lockup $$name has no Q\n"; \
+    " BUFx2_ASAP7_75t_R $$name (.A($$d),\n    .Y($$q));" \
+  }gme'
+
+define equiv_rtl_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+STAGE_INPUT=$(RESULTS)/final.odb NETLIST_OUT=$(1)/in/routed.v $(PNR_RUN) scripts/write_netlist.tcl > $(2) 2>&1
+sed -e '/^    $(EQUIV_RTL_DROP),$$/d' -e 's/^ output \(\[[0-9:]*\] \)\?$(EQUIV_RTL_DROP);/ wire \1$(EQUIV_RTL_DROP);/' $(1)/in/routed.v > $(1)/in/ports.v
+test "$$(diff $(1)/in/routed.v $(1)/in/ports.v | grep -c '^<')" -eq 2
+python3 scripts/check_lockups.py $(1)/in/routed.v >> $(2)
+$(EQUIV_RTL_LOCKUPS) $(1)/in/ports.v > $(1)/in/final.v
+test "$$(grep -c '^ [^ ]* scan_lockup_[0-9_]* (' $(1)/in/routed.v)" -eq "$$(grep -c '^ BUFx2_ASAP7_75t_R scan_lockup_[0-9_]* (' $(1)/in/final.v)"
+sed -e '1,/);/{s/\<$(EQUIV_RTL_DROP), //;s/, $(EQUIV_RTL_DROP));/);/}' -e 's/^  output \(\[[0-9:]*\] \)\?$(EQUIV_RTL_DROP);/  wire \1$(EQUIV_RTL_DROP);/' $(RESULTS)/1_synth.v > $(1)/in/synth.v
+test "$$(diff $(RESULTS)/1_synth.v $(1)/in/synth.v | grep -c '^<')" -eq 2
+$(call EQUIV_RTL_REF,$(1)/in/ref.v) $(RTL_SOURCES) >> $(2) 2>&1 || { tail -20 $(2); exit 1; }
+$(call EQUIV_RTL_JOB,$(EQUIV_RTL_SYNTH_JOB)) > $(1)/synth.yaml
+$(call EQUIV_RTL_JOB,$(EQUIV_RTL_ROUTED_JOB)) > $(1)/routed.yaml
+endef
+
+equiv-rtl: $(RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
+	$(call equiv_rtl_inputs,$(EQUIV_RTL_DIR),$(realpath $(LOGS))/equiv_rtl.log)
+	cd $(EQUIV_RTL_DIR) && $(call EQUIV_RTL_RUN,synth) >> $(realpath $(LOGS))/equiv_rtl.log 2>&1 || { tail -20 $(realpath $(LOGS))/equiv_rtl.log; exit 1; }
+	cd $(EQUIV_RTL_DIR) && $(call EQUIV_RTL_RUN,routed) >> $(realpath $(LOGS))/equiv_rtl.log 2>&1 || { tail -20 $(realpath $(LOGS))/equiv_rtl.log; exit 1; }
+	$(EQUIV_RTL_SUMMARY) $(LOGS)/equiv_rtl.log
+	test "$$($(EQUIV_RTL_SUMMARY) $(LOGS)/equiv_rtl.log | wc -l)" -eq 2
+
+equiv-rtl-broken: $(RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
+	$(call equiv_rtl_inputs,$(EQUIV_RTL_DIR)_broken,$(realpath $(LOGS))/equiv_rtl_broken.log)
+	cp $(EQUIV_RTL_DIR)_broken/in/final.v $(EQUIV_RTL_DIR)_broken/in/intact.v
+	sed -i -e '/^ BUF/{N;s/^ BUF[^ ]*\(.*\.Y(enq_ready));\)$$/ INVx2_ASAP7_75t_R\1/}' $(EQUIV_RTL_DIR)_broken/in/final.v
+	test "$$(diff $(EQUIV_RTL_DIR)_broken/in/intact.v $(EQUIV_RTL_DIR)_broken/in/final.v | grep -c '^>')" -eq 1
+	cd $(EQUIV_RTL_DIR)_broken && $(call EQUIV_RTL_RUN,routed) >> $(realpath $(LOGS))/equiv_rtl_broken.log 2>&1; test $$? -eq $(EQUIV_DIFFERS)
+	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log
+	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log | grep -qw enq_ready
+
+check-lockups-bad:
+	python3 scripts/check_lockups.py tests/cases/lockups/functional_load.v; test $$? -eq 1
+
+slvt: $(RESULTS)/$(CHECK_STAGE).odb
+	python3 scripts/slvt_share.py $(RESULTS)/$(CHECK_STAGE).def
 
 picture: $(RESULTS)/4_place.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS))/.runtime $(OPENROAD_RUN) scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
@@ -156,8 +276,32 @@ picture: $(RESULTS)/4_place.odb
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --early $(RESULTS)/4_place.def
 
-ci: signoff-function macro-test xcheck bench-four-state $(RESULTS)/4_place.odb
-	$(MAKE) check-floorplan check-scan slvt picture early
+# CI: the function checks beside the layout, two jobs at a time; the layout
+# runs to detailed routing, where the gate, the equivalence proof and the
+# early sign-off run on its databases
+ci: | build
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: signoff-function macro-test xcheck bench-four-state
+
+ci-layout: | build
+	$(MAKE) final
+	$(MAKE) route-gate route-gate-bad check-clock-windows-bad equiv-rtl equiv-rtl-broken check-lockups-bad \
+	  check-floorplan check-scan slvt picture early
+
+# the whole sign-off: the block rebuilt to GDS, the sign-off command on it,
+# and the project's own checks of what the command does not measure; every
+# part runs, and the target fails if any part failed
+SIGNOFF_OUT = build/signoff/$(BLOCK)
+SIGNOFF_OWN = check-chains check-chains-broken xcheck clock-report check-clock-windows-bad route-gate route-gate-bad \
+  check-scan equiv-rtl equiv-rtl-broken check-lockups-bad
+signoff: | build
+	$(MAKE) final gds views
+	failed=""; \
+	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for target in $(SIGNOFF_OWN); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	$(MAKE) check-floorplan slvt CHECK_STAGE=final || failed="$$failed floorplan"; \
+	echo "make signoff: failed:$${failed:- nothing}"; test -z "$$failed"
 
 # function: testbench, models and the sign-off command's function group
 bench: | build
@@ -175,7 +319,7 @@ macro-test: | build
 model: | build
 	model/murphi/run.sh
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function: | build
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 

@@ -60,13 +60,46 @@ must be fed from the chip's bump sites above the block. The IR-drop figure of
 the sign-off run is taken with the supply fed at those sites, and the drop of
 the top's own grid adds to it.
 
+The M9 straps run north to south in pairs, one VDD and one VSS 3.2 um apart,
+every 21.6 um. The block assumes bumps with 16 um pads over every other pair,
+in rows 23.5 um apart that alternate between VDD and VSS, so that bumps of one
+rail are 43.2 um apart along a row and 47 um apart across rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Rows, y of the bump centre (um)
+     - Bumps over the strap pairs at x (um)
+   * - VDD
+     - 14.0, 61.0, 108.0, 155.0
+     - 5.76, 48.96, 92.16, 135.36
+   * - VSS
+     - 37.5, 84.5, 131.5, 178.5
+     - 27.36, 70.56, 113.76
+
+Each bump feeds its own rail's strap under its pad. The sign-off run takes
+three feed points a bump, at the bump's centre and 6 um to either side along
+the strap; ``scripts/bump_sources.py`` writes them from the routed DEF. A top
+that places its bumps elsewhere must run the drop again with its own sites.
+
 
 Views
 -----
 
-The hand-off views are GDS, a LEF with the block's own pin order, Liberty at
-the slow, typical and fast corners, the scan-inserted netlist, SPEF and the
-constraints of both modes. The constraints are in the repository; the other
-views come from the routed database, which the flow does not reach yet.
-Figures that rest on the macros' typical-only Liberty views are estimates
-and carry a 10% derate.
+``make views`` writes the hand-off views from the routed database into
+``build/views``: the LEF abstract with the block's own pin order, Liberty
+timing models and SPEF at the slow, typical and fast corners, the
+scan-inserted netlist and the flattened constraints of both modes. GDS comes
+from ``make gds``.
+
+The LEF leaves the reserved M7 bands open, since the top routes its lane
+control through them. Each Liberty model is written in a session with only
+its own corner loaded, from the functional constraints without the input
+driver and without derates, so the top applies its own OCV to it. Every arc
+of the model is related to clk_core, because the divided clocks are made
+inside the block. The ports on clk_div2 and clk_div4 therefore need the top's
+own generated clocks, or multicycle paths of two and four core cycles named
+against the divider's phase, when the top is timed with the model. Figures
+that rest on the macros' typical-only Liberty views are estimates and carry a
+10% derate.
