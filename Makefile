@@ -172,12 +172,12 @@ route-gate: $(RESULTS)/final.odb
 	  scripts/check_log.sh $(LOGS)/gate_$${mode}_$$corner.log || exit 1; \
 	done; done
 	grep -h "^pair" $(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_func_$(corner).log) > $(REPORTS)/clock_pairs.rpt
-	python3 scripts/route_gate.py $(BLOCK) signoff/pending $(REPORTS)/route_drc.rpt \
+	python3 scripts/route_gate.py signoff/pending $(REPORTS)/route_drc.rpt \
 	  $(foreach mode,func shift,$(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_$(mode)_$(corner).log)) \
 	  > $(REPORTS)/route_gate.rpt; status=$$?; cat $(REPORTS)/route_gate.rpt; exit $$status
 
 route-gate-bad:
-	python3 scripts/route_gate.py $(BLOCK) tests/cases/route_gate/pending tests/cases/route_gate/route_drc.rpt \
+	python3 scripts/route_gate.py tests/cases/route_gate/pending tests/cases/route_gate/route_drc.rpt \
 	  $(wildcard tests/cases/route_gate/gate_*.log); test $$? -eq 1
 
 # a shift through every scan chain of the stitched netlist, and once through a
@@ -268,10 +268,12 @@ check-lockups-bad:
 slvt: $(RESULTS)/$(CHECK_STAGE).odb
 	python3 scripts/slvt_share.py $(RESULTS)/$(CHECK_STAGE).def
 
-picture: $(RESULTS)/4_place.odb
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS))/.runtime $(OPENROAD_RUN) scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
-	test -s $(RESULTS)/$(BLOCK)_4_place.png
-	@echo $(RESULTS)/$(BLOCK)_4_place.png
+PICTURE_STAGE ?= 4_place
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS))/.runtime \
+	  $(OPENROAD_RUN) scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+	test -s $(RESULTS)/$(BLOCK)_$(PICTURE_STAGE).png
+	@echo $(RESULTS)/$(BLOCK)_$(PICTURE_STAGE).png
 
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) signoff/$(BLOCK).toml --early $(RESULTS)/4_place.def

@@ -6,12 +6,16 @@ foreach lef $::env(PNR_LEFS) {
 }
 read_def $results/$stage.def
 
-# the supply straps hide the cells: drop them from this copy
+# the supply straps and, on a routed layout, the wires hide the cells: drop
+# them from this copy
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
     }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 

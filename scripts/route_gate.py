@@ -4,18 +4,21 @@ pending list names the item.
 
 Each log holds lines "gate ITEM VALUE" from route_gate.tcl. Slack items fail
 when negative, the others when not zero. The router's DRC report counts its
-markers. A pending row "BLOCK:slack:setup/func/SS" or "BLOCK:routing:*" (with
-* as a wildcard) lets the item through, and is printed.
+markers. A pending row whose key is "route_gate/ITEM", such as
+"route_gate/slack/hold/shift/FF" or "route_gate/routing/*" (with * as a
+wildcard), lets the item through, and is printed.
 
-usage: route_gate.py BLOCK PENDING DRC_REPORT LOG...
+usage: route_gate.py PENDING DRC_REPORT LOG...
 """
 
 import fnmatch
 import re
 import sys
 
+OWN = "route_gate/"
 
-def pending_rows(path, block):
+
+def pending_rows(path):
     rows = []
     try:
         lines = open(path).read().splitlines()
@@ -26,22 +29,22 @@ def pending_rows(path, block):
         if not line or line.startswith("#"):
             continue
         key = line.split()[0]
-        if key.startswith(block + ":"):
-            rows.append((key[len(block) + 1:], line))
+        if key.startswith(OWN):
+            rows.append((key[len(OWN):], line))
     return rows
 
 
 def main():
-    if len(sys.argv) < 5:
+    if len(sys.argv) < 4:
         sys.exit(__doc__)
-    block, pending, drc_report, logs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
-    rows = pending_rows(pending, block)
+    pending, drc_report, logs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    rows = pending_rows(pending)
     figures = {}
     problems = []
 
     try:
         drc_text = open(drc_report).read()
-        figures["routing:router_violations"] = len(re.findall(r"^\s*violation type", drc_text, re.M))
+        figures["routing/router_violations"] = len(re.findall(r"^\s*violation type", drc_text, re.M))
     except OSError as error:
         problems.append(f"no router DRC report: {error}")
 
@@ -61,7 +64,7 @@ def main():
 
     for (mode, corner) in (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")):
         for check in ("setup", "hold"):
-            if f"slack:{check}/{mode}/{corner}" not in figures:
+            if f"slack/{check}/{mode}/{corner}" not in figures:
                 problems.append(f"no {check} slack for {mode} at {corner}")
     for item in ("constraints", "macros", "supplies", "unrouted"):
         if item not in figures:
@@ -69,7 +72,7 @@ def main():
 
     failures = 0
     for item, value in sorted(figures.items()):
-        bad = value < 0 if item.startswith("slack:") else value != 0
+        bad = value < 0 if item.startswith("slack/") else value != 0
         listed = [line for key, line in rows if fnmatch.fnmatchcase(item, key)]
         if bad and listed:
             verdict = "PENDING"

@@ -26,7 +26,7 @@ foreach {check delay} {setup max hold min} {
     fail "no $check paths in $mode at $corner"
   }
   # the timer gives seconds
-  puts [format "gate slack:$check/$mode/$corner %.1f" [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+  puts [format "gate slack/$check/$mode/$corner %.1f" [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 }
 
 # every path group among the functional clocks, as a table in the log; the
