@@ -60,17 +60,17 @@ must be fed from the chip's bump sites above the block. The IR-drop figure of
 the sign-off run is taken with the supply fed at those sites, and the drop of
 the top's own grid adds to it.
 
-The M9 straps run north to south in pairs, one VDD and one VSS 3.2 um apart,
-every 21.6 um. The block assumes bumps with 16 um pads over every other pair,
-in rows 23.5 um apart that alternate between VDD and VSS, so that bumps of one
-rail are 43.2 um apart along a row and 47 um apart across rows.
+The M9 straps run north to south, 2.0 um wide, alternating between VDD and
+VSS every 3 um. The block assumes bumps with 16 um pads in rows 23.5 um apart
+that alternate between VDD and VSS, so that bumps of one rail are 43.2 um
+apart along a row and 47 um apart across rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Rows, y of the bump centre (um)
-     - Bumps over the strap pairs at x (um)
+     - Bump centres, x (um)
    * - VDD
      - 14.0, 61.0, 108.0, 155.0
      - 5.76, 48.96, 92.16, 135.36
@@ -78,9 +78,9 @@ rail are 43.2 um apart along a row and 47 um apart across rows.
      - 37.5, 84.5, 131.5, 178.5
      - 27.36, 70.56, 113.76
 
-Each bump feeds its own rail's strap under its pad. The sign-off run takes
-three feed points a bump, at the bump's centre and 6 um to either side along
-the strap; ``scripts/bump_sources.py`` writes them from the routed DEF. A top
+Each bump feeds every strap of its own rail under its pad. The sign-off run
+takes three feed points on each such strap, at the bump's centre and 6 um to
+either side; ``scripts/bump_sources.py`` writes them from the routed DEF. A top
 that places its bumps elsewhere must run the drop again with its own sites.
 
 

@@ -252,7 +252,7 @@ over the staging macros.
      - 5.4
    * - M7
      - vertical
-     - 1.088
+     - 0.544
      - 21.6
    * - M8
      - horizontal
@@ -271,8 +271,9 @@ and M9 straps 1.6 um wide every 21.6 um and M7 straps 0.544 um wide, dropped
 30.5 mV on VDD and 40.4 mV on VSS. The metal above M6 is thin in this kit
 (0.4 ohm a square), so the mesh of the top two layers held most of the drop
 between the bumps. M8 and M9 carry nothing else, so their straps are now as
-wide as the layers allow and three times as dense, and the M7 straps twice as
-wide. These figures rest on typical-only macro views and are estimates.
+wide as the layers allow and three and a half times as dense. M7 straps
+cannot be wider than 0.64 um in this kit. These figures rest on typical-only
+macro views and are estimates.
 
 Clock plan
 ----------
@@ -424,3 +425,15 @@ every build.
      - every register's reset value and access, byte strobes, SLVERR cases,
        and AXI4-Lite writes whose address and data arrive in either order
      - registers
+   * - R9
+     - a finished load held pending through a pass of long slots while a new
+       load starts in every clk_div4 cycle, with the refused count checked
+       against the model and past its saturation
+     - refusals
+
+Rows that concern the layout are covered by runs rather than the testbench:
+R5 by the clock report of every corner and mode on the routed layout
+(``make clock-report``), R7 by the macro-model test (``make macro-test``),
+and R8 by the sign-off command's grid and ir checks with the bump sites of
+the integration notes and the floorplan check of the reserved M7 share
+(``make check-floorplan``).

@@ -10,16 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M7 straps leave wide gaps, and the reserved M7 bands below lie in some of
-# them. M8 and M9 carry nothing else, so their straps are wide: the thin top
-# metal otherwise holds most of the drop from the bumps. M6 to M7 and M8 to
-# M9 vias need a wider cut pitch than pdngen picks.
+# them. The kit's rules allow M7 no wider than 0.64 um. M8 and M9 carry
+# nothing else, so their straps are wide: the thin top metal otherwise holds
+# most of the drop from the bumps. M6 to M7 and M8 to M9 vias need a wider cut
+# pitch than pdngen picks.
 set m7_pitch 21.6
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.088 -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
