@@ -6,7 +6,8 @@ Each log holds lines "gate ITEM VALUE" from route_gate.tcl. Slack items fail
 when negative, the others when not zero. The router's DRC report counts its
 markers. A pending row whose key is "route_gate/ITEM", such as
 "route_gate/slack/hold/shift/FF" or "route_gate/routing/*" (with * as a
-wildcard), lets the item through, and is printed.
+wildcard), lets the item through, and is printed. A row that covers no
+miss fails, so that a mended item leaves the list.
 
 usage: route_gate.py PENDING DRC_REPORT LOG...
 """
@@ -84,6 +85,10 @@ def main():
         print(f"{verdict:8} {item:28} {value:g}")
         for line in listed if bad else []:
             print(f"         listed: {line}")
+    for key, line in rows:
+        if not any(fnmatch.fnmatchcase(item, key) and (value < 0 if item.startswith("slack/") else value != 0)
+                   for item, value in figures.items()):
+            problems.append(f"pending row covers no miss, remove it: {line}")
     for problem in problems:
         print(f"FAIL     {problem}")
     failures += len(problems)
