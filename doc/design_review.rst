@@ -57,7 +57,8 @@ not passed yet says so under Status.
      - high
      - Crossing core registers and macros on a late branch near 400 to 415 ps,
        divided registers 420 to 470 ps, derived in the clock plan.
-     - own insertion and skew script on the routed layout at every corner
+     - ``make clock-report``: insertion, skew and crossing skew on the
+       routed layout at every corner and mode, judged by the clock plan
    * - R6
      - The throughput figure counted header and cell words, which an empty or
        corrupt slot also fills, so it could not fail.
@@ -78,7 +79,8 @@ not passed yet says so under Status.
      - high
      - M7 straps in the block's two thirds, reserved bands between them and
        off the staging macros, IR estimate in the plan.
-     - sign-off grid and IR checks; own floorplan check of the reserved share
+     - sign-off grid and ir checks fed at the bump sites of the integration
+       notes; ``make check-floorplan`` for the reserved share
    * - R9
      - Table loads one epoch apart overwrote the shadow table while its swap
        was pending, and a load near slot 255 wrote the table being read.
