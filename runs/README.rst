@@ -47,9 +47,32 @@ record of each run is beside this table.
      - 0
      - 18,878 (cells and macros, 70% of the core)
 
+   * - `route-2`_
+     - 1e4863e (RTL of f75ebf9)
+     - routed, extracted, GDS
+     - +24.8 / +185.6 / +109.4
+     - 0
+     - met at SS and FF in both modes by the sign-off slack check (+7.5 ps
+       at worst); -0.6 ps in shift mode at FF by the flow's own timer
+     - 0 (one gcell edge one track over the held-back capacity)
+     - 0
+     - 19,150 (cells and macros, 70% of the core)
+   * - `route-3`_
+     - 969866b (RTL of f75ebf9)
+     - routed, extracted, GDS
+     - +30.4 / +190.6 / +131.7
+     - 0
+     - met at SS and FF in both modes (flow's own timer: +3.3 ps at worst,
+       shift mode at FF)
+     - 0 (three gcell edges one track over the held-back capacity)
+     - 0
+     - 19,183 (cells and macros, 70% of the core)
+
 .. _trial-place: trial_place.rst
 .. _ci-2: ci_2.rst
 .. _route-1: route_1.rst
+.. _route-2: route_2.rst
+.. _route-3: signoff_3.rst
 
 Function runs of the sign-off command:
 
@@ -79,3 +102,32 @@ Function runs of the sign-off command:
 
 .. _function-1: function_1.rst
 .. _bench-1: bench_1.rst
+
+Whole runs of the sign-off command. ``signoff.csv`` beside this table is
+written by the command itself (``signoff run ... --record``) from run
+signoff-3, and later whole runs are held to its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout, commit
+     - Verdict
+     - Checks that failed
+   * - `signoff-1`_
+     - route-1, e9adf75
+     - SIGNOFF FAIL, 23 passed
+     - gatesim, structure, ir, electrical, sdc, record
+   * - `signoff-2`_
+     - route-2, 1e4863e
+     - stopped after drc failed
+     - drc (M7.W.2, 14 markers); clocks, sdc, constrained, exceptions and
+       record not reached
+   * - `signoff-3`_
+     - route-3, 969866b
+     - SIGNOFF PASS, 28 passed
+     - none
+
+.. _signoff-1: signoff_1.rst
+.. _signoff-2: signoff_2.rst
+.. _signoff-3: signoff_3.rst

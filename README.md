@@ -12,71 +12,91 @@ new slot tables on the same port. The block is one flat level, `sayama_txs`,
 on ASAP7 at 1.2 GHz with 14 SRAM macros, a core clock, two divided clocks and
 a scan clock, in functional and scan-shift modes.
 
-![Placed layout](doc/sayama_txs_placed.png)
+![Routed layout](doc/sayama_txs_final.png)
 
-The placed layout of run ci-2 (commit dab1466), before the clock tree: the
-staging macros in two staggered columns at the west, the bank and table
-column in the middle with the reserved M7 bands shaded, lanes at the east.
+The routed layout of run route-3 (commit 969866b), cells and macros only:
+the staging macros in two staggered columns at the west, the bank and table
+column in the middle with the three reserved M7 bands shaded, lanes at the
+east.
 
 ## Status
 
-The full-size design (eight planes, 14 macros) is written, its testbench
-passes in both simulators with every mutant bar met, and it is placed at the
-specification's targets with ideal clocks. A first routed layout with
-stitched scan chains, clock trees and GDS meets setup and hold in both modes
-at every corner by the sign-off command's slack check; the whole sign-off run
-has not been made, so the design is not signed off. Figures come from the runs named in the table, at the commits
-given there; `runs/` has a record of each.
+The full-size design (eight planes, 14 macros) is routed to GDS in both modes.
+On the layout of run route-3 the whole run of the sign-off command, `signoff
+run`, ended in **SIGNOFF PASS** (28 checks passed, none pending), and every
+one of the project's own checks passed on the same build. `make signoff`,
+which runs all of these in one go from a clean checkout, has not yet been
+run end to end, so that last step of the sign-off stands open. Every figure
+below names its run and commit; `runs/` has a record of each run. The
+timing report of every path group among clk_core, clk_div2 and clk_div4, at
+SS and FF with the reason for each crossing (none is a multicycle path), is
+in `runs/signoff_3.rst`.
+
+The RTL is frozen at commit f75ebf9. The outline that the 62% rule gave from
+the trial netlist is a die of 152.604 by 189.540 um (28,925 um2) and a core
+of 148.284 by 185.220 um (27,465 um2). An RTL change from here on needs a
+reason from a report, a review or a failing test, recorded in its commit and
+in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Plane throughput (`bench_plane_gbps`) | 76.8 Gb/s | 76.803 Gb/s | ci-2, dab1466 |
-| Block throughput | 614.4 Gb/s | 614.42 Gb/s | ci-2, dab1466 |
-| Testbench, two-state and four-state simulators | every run passes | 9 of 9 runs pass in each | ci-2, dab1466 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | ci-2, dab1466 |
-| No control output unknown after reset (four-state) | none | none | ci-2, dab1466 |
-| clk_core setup after placement, ideal clocks, SS | WNS no worse than -42 ps | +55.1 ps | ci-2, dab1466 |
-| clk_div2, clk_div4 setup after placement | no negative slack | +417.1, +262.7 ps | ci-2, dab1466 |
-| Starting utilization | 62% | 62.0% (63.9% after placement) | ci-2, dab1466 |
-| Outline | 1.25 times as tall as wide | core 148.284 x 185.220 um | ci-2, dab1466 |
-| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | ci-2, dab1466 |
-| SLVT share | at most 25% | 13.2% | ci-2, dab1466 |
-| Placed instances | about 80,000 | 76,593 before the clock tree | ci-2, dab1466 |
-| Early sign-off on the placed design | lock, taps, constraints | PARTIAL, all 5 checks pass | ci-2, dab1466 |
+| Plane throughput (`bench_plane_gbps`) | 76.8 Gb/s | 76.803 Gb/s | signoff-3, 969866b |
+| Block throughput | 614.4 Gb/s | 614.42 Gb/s | signoff-3, 969866b |
+| Testbench on the RTL, two-state and four-state simulators | every run passes | sign-off bench check 14 of 14 items; 10 of 10 runs in the four-state simulator | signoff-3, 969866b; CI, 377af38 |
+| Testbench on the synthesized and routed netlists, three random starts and all ones | every run passes | 20 of 20 items pass | signoff-3, 969866b |
+| Coverage of lines and branches | 90% | 99.8% of lines, 99.8% of branches | signoff-3, 969866b |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | signoff-3, 969866b |
+| No control output unknown after reset (four-state) | none | none | own check, 969866b |
+| Setup and hold, SS, TT and FF, both modes, extracted | no negative slack | 42 of 42 items pass; worst setup +34.9 ps, worst hold +10.4 ps | signoff-3, 969866b |
+| Clock insertion at SS, functional mode | 380 ps core, 450 ps divided | 373.7 ps core; 439.8 ps (clk_div2), 439.6 ps (clk_div4) | route-3, 969866b |
+| Skew within each domain at SS | 60 ps | 52.3, 6.3, 9.9 ps | route-3, 969866b |
+| Skew between clk_core and each divided clock at the crossing registers, SS | 60 ps | 50.7 ps (clk_div2), 52.7 ps (clk_div4) | route-3, 969866b |
+| Clock windows at every corner and mode (own script) | skews within 60 ps | 35 of 35 figures pass | route-3, 969866b |
+| Static IR drop on the workload, fed at the bump sites | 3% per rail | 1.71% (12.0 mV) on VDD, 2.05% (14.4 mV) on VSS | signoff-3, 969866b |
+| Power on the sustained workload (estimate: typical-only macro views) | | 118.6 mW, of which 94.9 mW in the macros | signoff-3, 969866b |
+| Router DRC, unrouted nets | none | 0, 0 | route-3, 969866b |
+| Kit DRC and LVS (sign-off decks) | clean | no marker beyond the rules that stock blocks break; LVS 7 of 7 items | signoff-3, 969866b |
+| Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved, in two steps | route-3, 969866b |
+| Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 | route-3, 969866b |
+| Utilization | 62% at the start | 62.0% at the floorplan, 69.3% routed | route-3, 969866b |
+| Outline | 1.25 times as tall as wide | core 148.284 x 185.220 um (1.249) | route-3, 969866b |
+| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | route-3, 969866b |
+| SLVT share | at most 25% | 4.2% of 87,696 cells | route-3, 969866b |
+| Placed instances | about 80,000 | 87,696 cells and 14 macros, without taps and fill | signoff-3, 969866b |
 | Ownership and bank-pipeline models | no error | no error (3.36 M and 1.84 M states) | model, 88276df |
-| Setup and hold at SS, TT and FF, routed, extracted, both modes (sign-off slack check) | no negative slack | 42 of 42 items pass; setup at SS +24.3 / +249.1 / +133.3 ps, worst hold +11.0 ps | route-1, e9adf75 |
-| Clock insertion, functional mode at SS | 380 ps core, 450 ps divided | 380.4, 466.5 (div2), 452.3 (div4) ps | route-1, e9adf75 |
-| Clock skew within each domain at SS | 60 ps | 57.0, 11.3, 9.9 ps | route-1, e9adf75 |
-| Skew between clk_core and each divided clock at the crossing registers | 60 ps | 66.7 ps (div2, missed), 51.2 ps (div4) | route-1, e9adf75 |
-| Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 | route-1, e9adf75 |
-| Router DRC after detailed routing | none | 0 | route-1, e9adf75 |
-| Port buffers (sign-off electrical check) | every port | 7 `pb_cell_valid` ports without a buffer | route-1, e9adf75 |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Coverage | 90% of lines and branches | not measured | |
 
 Open:
 
-- The whole sign-off run in both modes has not been made; IR drop, DRC,
-  LVS, equivalence of the final netlist and netlist simulation are not run.
-  The review rows R5 (clock windows) and R8 (grid and IR drop) get their runs
-  there.
-- The skew between clk_core and clk_div2 at the crossing registers is 66.7 ps
-  at SS against 60 ps; the clock-gated div2 branches are the deepest.
-- Seven `pb_cell_valid` ports drive the clock gates' enables with no port
-  buffer, which the sign-off electrical check fails.
-- The routed flow is not yet part of CI, which stops after placement.
-- Coverage is measured from RTL freeze on.
-- The design holds about 77,000 placed instances before the clock tree
-  against about 80,000 planned; eight planes is the upper bound of the
-  accepted range, so the planned size was corrected rather than the count
-  raised.
-- Two mutants in control logic survive; by reasoning neither changes an
-  output (runs/ci_2.rst), but no proof was run.
-- The netlists have not been simulated yet. Every crossing from the core
-  clock into a divided clock was made to hold still at the divided edge, so
-  that a simulation without delays agrees with the RTL; this was shown on the
-  RTL read with the divider as a plain flip-flop, not on a netlist.
+- `make signoff` has not yet been run as one target from a clean checkout.
+  Its parts were run by hand on the build of commit 969866b: the flow to GDS
+  and views, the whole sign-off command, and each own check
+  (`runs/signoff_3.rst`).
+- The Liberty models of the hand-off relate every arc to clk_core, because
+  the divided clocks are made inside the block; the top must constrain the
+  ports on clk_div2 and clk_div4 with its own generated clocks
+  (`doc/integration.rst`).
+- The divided clocks arrive at 439.6 to 439.8 ps on average against the
+  450 ps of the neighbours, inside the plan's window of 420 to 470 ps, and
+  clk_core at 373.7 ps against 380 ps.
+- Power and IR drop rest on the macros' typical-only views and are
+  estimates. Of 118.7 mW, the macros draw 94.9 mW: 72.8 mW from their
+  Liberty views and the specification's 22.0 mW, which the sign-off check
+  adds on top.
+- Two mutants in control logic survive (`u_estimator.req_q` stuck at 1,
+  plane 0's `frame_odd` stuck at 0); by reasoning neither changes an output
+  (`runs/ci_2.rst`), but no proof was run. One line of RTL is not covered:
+  the saturation of the lost-cell count, which needs several hundred
+  thousand cycles of resets under traffic.
+- In an RTL simulation from a random start, the assertions `a_fetch_phase`
+  and `a_store_phase` of the enqueue unit fire in the first cycle, before
+  reset has acted; the testbench's own runs start from zeros and do not see
+  it, and the netlists carry no assertions.
+- The equivalence proof of the routed netlist holds in functional mode only,
+  in two steps through the synthesized netlist, with the lockup latches read
+  as buffers (a script checks that they reach scan inputs alone) and clock
+  gates as enables; glitches on clocks and resets are not looked for
+  (`tools/README.rst`).
+- The sign-off DRC deck runs on 61 of the die's 304 windows.
 
 ## Documents
 
@@ -96,14 +116,27 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the sign-off command's function group (lock, design description and
-testbench), the macro-model test, the flow at full size through placement,
-the floorplan and scan checks, the SLVT share, the layout picture and the
-early sign-off run on the placed design. Other targets: `make bench` (all
-testbench runs in the two-state simulator), `make bench-four-state`,
-`make xcheck` (four-state check that no control output is unknown after
-reset), `make model` (the Murphi models; needs the `rumur` package, outside
-CI), `make synth`, `make place`, `make early`.
+It runs, two jobs at a time, the sign-off command's function checks (lock,
+design description, testbench, coverage and mutants), the macro-model test,
+the four-state X check and testbench, and the flow at full size through
+detailed routing. On the routed database it runs the gate of slack in both
+modes at SS and FF, router DRC, unrouted nets, unconstrained endpoints,
+macros and supplies (items that `signoff/pending` lists pass as pending), the
+equivalence proof of the routed netlist against the RTL, the floorplan and
+scan checks, the SLVT share, the layout picture and the early sign-off run on
+the placed design.
+
+`make signoff` rebuilds the block from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off command and the project's own
+checks (scan shift through every chain, the four-state reset check, clock
+windows at every corner and mode, the routed-layout gate, equivalence,
+utilization, SLVT share, M7 reservation and pin sides), and fails if any
+part failed. `make views` writes the hand-off views into `build/views/`
+(LEF, Liberty and SPEF at three corners, the scan-inserted netlist and the
+constraints of both modes). Other targets: `make bench`, `make
+bench-four-state`, `make xcheck`, `make clock-report`, `make route-gate`,
+`make equiv-rtl`, `make model` (the Murphi models; needs the `rumur`
+package, outside CI), `make synth`, `make place`, `make final gds`.
 
 The project needs these tools on the machine: `signoff`, the sign-off command,
 which is the project's only sign-off (only `SIGNOFF PASS` counts as signed
