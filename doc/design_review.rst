@@ -4,8 +4,9 @@ Sayama-TXS design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
 show. R1 to R13 came from that review, R14 to R17 from a second reading of
-the plan. Each row names the test or run that covers it; a row whose test has
-not passed yet says so under Status.
+the plan. R18 is a defect of release 1.0, and R19 and R20 came from the same
+kind of review of its change, ECO 1. Each row names the test or run that
+covers it; a row whose test has not passed yet says so under Status.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +158,42 @@ not passed yet says so under Status.
        stay valid until taken, and accesses that need the core domain end with
        SLVERR.
      - bench resets run: AXI read and write held across a core reset
+   * - R18
+     - LAST_DESC_LO and LAST_DESC_HI were two reads of the live last_desc
+       register. Under enqueue traffic a pair of reads spans many frames, so
+       the two halves came from different descriptors and the packet tag,
+       which is kept only there, could not be read (374 of 390 pairs torn on
+       release 1.0).
+     - medium
+     - ECO 1: a LAST_DESC_LO read answered with OKAY stores bits 47:32 of the
+       same descriptor in a holding register, which LAST_DESC_HI returns.
+     - bench desc_pair run: 390 pairs at the full acceptance rate, each reset
+       alone and together, and a read in the first cycle after each reset;
+       it fails on release 1.0
+   * - R19
+     - The first text of the change put the forming of a read response one
+       clk_div2 edge late. Where a descriptor is accepted on the edge where
+       rvalid is set, which is about half of the LAST_DESC_LO reads at the
+       full acceptance rate, a testbench written from that text expects the
+       newer descriptor and fails. The text also left out a div2 reset
+       between the two reads and the reset value of LAST_DESC_LO.
+     - high
+     - The interface text names the first edge after the address handshake,
+       and covers the div2 reset between the reads and a read with no
+       descriptor accepted since the div2 reset.
+     - bench desc_pair run, which takes the forming edge from the ports and
+       counts the reads formed on an acceptance edge (191)
+   * - R20
+     - The sixteen holding registers join the scan chain that passes the
+       slave, which grows from 506 to 522 flip-flops, 14 more than the
+       longest chain of release 1.0, so each pattern takes 14 more shift
+       cycles.
+     - low
+     - None: moving them into the two shortest chains would need scan wires
+       across the block. The chain description of the hand-off views is
+       traced from the ECO layout.
+     - make check-chains and make views (shift of every chain at its new
+       length)
 
 
 Status

@@ -458,11 +458,12 @@ ignored and get OKAY. ``wstrb`` selects the bytes that a write changes.
    * - 0x20
      - LAST_DESC_LO
      - RO
-     - bits [31:0] of the last accepted descriptor
+     - bits [31:0] of the last accepted descriptor (0)
    * - 0x24
      - LAST_DESC_HI
      - RO
-     - [15:0] bits [47:32] of the last accepted descriptor
+     - [15:0] bits [47:32] of the descriptor that the last LAST_DESC_LO read
+       answered with OKAY returned (0)
    * - 0x28
      - EPOCH_COUNT
      - RO
@@ -483,6 +484,34 @@ and either response is correct there.
 The counters, LAST_DESC, SLOT_COUNT and ``active_table`` read 0 after the
 reset of the domain that holds them: LAST_DESC the div2 reset, REFUSED_LOADS
 and EPOCH_COUNT the div4 or the core reset, the others the core reset.
+
+The response to a read is formed at the ``clk_div2`` edge where ``rvalid``
+rises, the first edge after the edge of the read's address handshake, and
+``rdata`` holds its value until the response is taken.
+
+The last descriptor is read as a pair, ``LAST_DESC_LO`` first and
+``LAST_DESC_HI`` after it. A ``LAST_DESC_LO`` read that is answered with OKAY
+returns bits [31:0] of the descriptor accepted last before the edge where its
+response is formed, or 0 if none was accepted since the div2 reset. At that
+edge the slave stores bits [47:32] of the same descriptor in a holding
+register. A ``LAST_DESC_HI`` read returns the holding register and leaves it
+unchanged. The two halves therefore belong to one accepted descriptor however
+many descriptors are accepted between the two reads, unless a div2 reset falls
+between them. Other registers may be read in between, and a repeated
+``LAST_DESC_HI`` read returns the same bits.
+
+A descriptor accepted at the edge where a ``LAST_DESC_LO`` response is formed
+is not part of that pair. Both halves then belong to the descriptor accepted
+before it, and the new descriptor can only be returned by a later
+``LAST_DESC_LO`` read.
+
+The div2 reset clears the holding register, so a ``LAST_DESC_HI`` read with
+no ``LAST_DESC_LO`` read since the div2 reset returns 0. This includes the
+first read after power-up, which needs the div2 reset. The core reset leaves
+the holding register unchanged. A ``LAST_DESC_LO`` read answered with SLVERR
+while the core reset is asserted does not load it, so after the core reset
+``LAST_DESC_HI`` returns the bits that the last OKAY ``LAST_DESC_LO`` read
+stored.
 
 ``awready``, ``wready`` and ``arready`` are low while the core or the div2
 reset is asserted. An accepted write is answered with ``bvalid``, an accepted
