@@ -3,8 +3,22 @@ TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
 include flow/$(BLOCK)/config.mk
 
+# An ECO changes the routed database of the release before it. It builds in a
+# results folder of its own, from a copy of the sources with its patches
+# applied (make ECO=eco1 eco-source), while rtl/ and tb/ stay those of that
+# release.
+ECO ?=
+ECO_NAME := eco1
+LEVEL := $(BLOCK)$(if $(ECO),-$(ECO))
+BASE_RESULTS := build/$(BLOCK)
+SOURCE_ROOT := $(if $(ECO),build/$(LEVEL)/source,.)
+ifneq ($(ECO),)
+RTL_SOURCES = $(addprefix $(SOURCE_ROOT)/,$(RTL_FILES))
+export ECO_BASE_REPORTS := $(BASE_RESULTS)/reports
+endif
+
 FLOW_HOME ?= /opt/orfs/flow
-RESULTS := build/$(BLOCK)
+RESULTS := build/$(LEVEL)
 REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
 STAMP := scripts/stamp_inputs.sh
@@ -20,7 +34,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: signoff bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture early ci ci-function ci-layout clean versions FORCE
+.PHONY: signoff signoff-1.0 signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -69,6 +83,7 @@ endef
 FLOW_COMMON = $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk $(PNR_LIBS) $(PNR_LEFS)
 PNR_SETTINGS = $(PNR_VTS) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(MIN_LAYER) $(MAX_LAYER) $(M7_RESERVED_SHARE) $(PLACE_DENSITY) $(THREADS) $(CTS_LATE_BRANCH) $(CTS_CORE_TARGET) $(CTS_DIV2_TARGET) $(CTS_DIV4_TARGET) $(CTS_ARGS) $(HOLD_MARGIN) $(SHIFT_HOLD_MARGIN) $(ROUTE_ADJUSTMENTS) | $(shell $(PNR_VERSION_CMD))
 
+ifeq ($(ECO),)
 $(eval $(call stage,2_1_floorplan,flow/$(BLOCK)/floorplan.tcl,$(RESULTS)/1_synth.v,flow/$(BLOCK)/clock.tcl $(STAGE_SDC)))
 $(eval $(call stage,2_2_pdn,flow/$(BLOCK)/pdn.tcl,$(RESULTS)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_scan,flow/$(BLOCK)/scan.tcl,$(RESULTS)/2_2_pdn.odb))
@@ -80,6 +95,11 @@ $(eval $(call stage,7_groute,flow/$(BLOCK)/global_route.tcl,$(RESULTS)/6_cts.odb
 $(eval $(call stage,7_shift,flow/$(BLOCK)/shift_hold.tcl,$(RESULTS)/7_groute.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS) $(SDC_FILES)))
 $(eval $(call stage,8_route,flow/$(BLOCK)/detail_route.tcl,$(RESULTS)/7_shift.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS)))
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/8_route.odb,$$(PNR_FAST_LIBS)))
+else
+$(RESULTS)/9_eco.sum: $(RESULTS)/1_synth.v
+$(eval $(call stage,9_eco,flow/$(BLOCK)/$(ECO).tcl,$(BASE_RESULTS)/final.odb,$(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_BASE_REPORTS)/clock_sinks.txt $(STAGE_SDC) $$(PNR_FAST_LIBS)))
+$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_eco.odb,$$(PNR_FAST_LIBS)))
+endif
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
@@ -92,6 +112,16 @@ groute: $(RESULTS)/7_groute.odb
 shift: $(RESULTS)/7_shift.odb
 route: $(RESULTS)/8_route.odb
 final: $(RESULTS)/final.odb
+eco: $(RESULTS)/9_eco.odb
+
+# the sources of the ECO: a copy with the ECO's patches applied
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+eco-source: | build
+	test -n "$(ECO)" && test -n "$(ECO_PATCHES)"
+	rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT)/tests
+	cp -r rtl tb model sim tools $(SOURCE_ROOT)/
+	cp -r tests/xcheck $(SOURCE_ROOT)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(SOURCE_ROOT) < $$patch || exit 1; done
 
 # GDS: the kit's cells merged into the routed DEF; the SRAM views have no GDS
 $(RESULTS)/klayout.lyt: $(TECH_LEF) $(PNR_LEFS) | $(RESULTS)
@@ -121,7 +151,7 @@ gds: $(RESULTS)/final.gds
 # one pin taken out, on one with two ports swapped, and on a functional SDC
 # with the lanes' output budget raised, and must fail each time on that item
 # alone.
-VIEWS := build/views
+VIEWS := build/views$(if $(ECO),-$(ECO))
 VIEW_WORK := $(RESULTS)/views
 VIEW_CORNERS := slow typical fast
 VIEW_GATE_CORNERS := slow:SS fast:FF
@@ -370,39 +400,54 @@ early: $(RESULTS)/4_place.odb
 # runs to detailed routing, where the gate, the equivalence proof and the
 # early sign-off run on its databases
 ci: | build
+	$(MAKE) ECO=$(ECO_NAME) eco-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: signoff-function macro-test xcheck bench-four-state
+	$(MAKE) ECO=$(ECO_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 ci-layout: | build
 	$(MAKE) final
 	$(MAKE) route-gate route-gate-bad check-clock-windows-bad clock-slew check-clock-slew-bad equiv-rtl equiv-rtl-broken check-lockups-bad \
 	  check-floorplan check-scan slvt picture early
+	$(MAKE) ECO=$(ECO_NAME) final route-gate equiv-rtl
 
 # the whole sign-off: the block rebuilt to GDS, the sign-off command on it,
 # and the project's own checks of what the command does not measure; every
 # part runs, and the target fails if any part failed
-SIGNOFF_OUT = build/signoff/$(BLOCK)
+# make signoff is release 1.1: release 1.0's database rebuilt, the ECO on it,
+# and the sign-off of the ECO layout. make signoff-1.0 signs off release 1.0
+# alone. The scan replacement proof reads a stage that only release 1.0 has.
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 SIGNOFF_OWN = check-chains check-chains-broken xcheck clock-report check-clock-windows-bad clock-slew check-clock-slew-bad \
   route-gate route-gate-bad \
-  check-scan equiv-rtl equiv-rtl-broken check-lockups-bad
+  $(if $(ECO),,check-scan) equiv-rtl equiv-rtl-broken check-lockups-bad
 signoff: | build
+	$(MAKE) final gds
+	$(MAKE) ECO=$(ECO_NAME) eco-source
+	$(MAKE) ECO=$(ECO_NAME) signoff-level
+
+signoff-1.0: | build
+	$(MAKE) signoff-level
+
+signoff-level: | build
 	$(MAKE) final gds views
 	failed=""; \
-	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) check-floorplan slvt CHECK_STAGE=final || failed="$$failed floorplan"; \
 	echo "make signoff: failed:$${failed:- nothing}"; test -z "$$failed"
 
 # function: testbench, models and the sign-off command's function group
 bench: | build
-	tb/run.sh build/bench
+	$(SOURCE_ROOT)/tb/run.sh $(abspath build)/bench$(if $(ECO),-$(ECO))
 
 bench-four-state: | build
-	tb/run.sh --four-state build/bench
+	$(SOURCE_ROOT)/tb/run.sh --four-state $(abspath build)/bench$(if $(ECO),-$(ECO))
 
 xcheck: | build
-	tests/xcheck/run.sh
+	$(SOURCE_ROOT)/tests/xcheck/run.sh
 
 macro-test: | build
 	tests/macro_model/run.sh build/macro_model
@@ -412,7 +457,7 @@ model: | build
 
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function: | build
-	$(SIGNOFF_RUN) signoff/$(BLOCK).toml -j 4 --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j 4 --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function$(if $(ECO),-$(ECO))
 
 versions:
 	@$(SYNTH_VERSION_CMD); $(PNR_VERSION_CMD); $(EQUIV_VERSION_CMD)
