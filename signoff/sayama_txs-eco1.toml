@@ -16,9 +16,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_axil.held_desc_high*"]
 reason = "the sixteen holding registers are new sinks on four leaves of the clk_div2 tree"
 
-# the ECO's plan: 52 cells of the change and fill and decap redrawn in about
-# 40 gaps, no logic cell removed, and 52 new nets with about 30 whose pins
-# change and the neighbours that the router moves
+# the ECO's plan: 54 cells of the change (16 registers, 34 gates and the two
+# reset taps) and fill and decap redrawn in about 40 gaps, no logic cell
+# removed, and 54 new nets with about 30 whose pins change and the
+# neighbours that the router moves
 [[goal]]
 figure = "cells_added"
 max = 100
