@@ -14,3 +14,18 @@ sayama_txs,setup_slack_ns,0.019869
 sayama_txs,synth_cells,64281
 sayama_txs,timed_endpoints,36408
 sayama_txs,wire_length_um,666546
+sayama_txs-eco1,bench_block_gbps,614.425
+sayama_txs-eco1,bench_plane_gbps,76.803
+sayama_txs-eco1,cell_area_um2,11460.7
+sayama_txs-eco1,core_area_um2,27465.2
+sayama_txs-eco1,die_area_um2,28924.6
+sayama_txs-eco1,excepted_endpoints,2112
+sayama_txs-eco1,exceptions,10
+sayama_txs-eco1,hold_slack_ns,0.009167
+sayama_txs-eco1,max_delays_ns,10.8333
+sayama_txs-eco1,period_ns,0.8333
+sayama_txs-eco1,power_mw,117.922
+sayama_txs-eco1,setup_slack_ns,0.019802
+sayama_txs-eco1,synth_cells,63930
+sayama_txs-eco1,timed_endpoints,36472
+sayama_txs-eco1,wire_length_um,666974
