@@ -342,10 +342,9 @@ foreach inst $added {
 
 # clocks
 # Each holding register joins the nearest leaf of the slave's plain clk_div2
-# branch, with at most two new sinks a leaf, so that no leaf moves its own
-# registers by more than a picosecond. A leaf counts when buffers alone lie
-# between it and the clk_div2 root; the gated leaves of the configuration
-# registers do not.
+# branch, with at most two new sinks a leaf to keep the load that each leaf
+# gains small. A leaf counts when buffers alone lie between it and the
+# clk_div2 root; the gated leaves of the configuration registers do not.
 proc on_div2_root {net} {
   while 1 {
     set driver ""
