@@ -90,7 +90,7 @@ takes three feed points on each such strap, at the bump's centre and 6 um to
 either side; ``scripts/bump_sources.py`` writes them from the routed DEF. A top
 that places its bumps elsewhere must run the drop again with its own sites.
 
-The figures below are from the sign-off run of release 1.0 (signoff-4, the layout of route-4i). The
+The figures below are from the sign-off run of release 1.1 (signoff-5, the layout of eco1-e). The
 SRAM macros have typical-only views, so every figure that includes them is an
 estimate.
 
@@ -110,8 +110,10 @@ estimate.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/views``, and ``make gds`` writes the GDS. Every file name starts with
+``make ECO=eco1 views`` writes the hand-off views of release 1.1 from the
+routed database of ECO 1 into ``build/views-eco1``, and ``make ECO=eco1 gds``
+writes its GDS (``make views`` and ``make gds`` write release 1.0's into
+``build/views``). Every file name starts with
 ``sayama_txs``. CORNER is ``slow``, ``typical`` or ``fast``, and MODE is
 ``func`` or ``shift``.
 
@@ -173,8 +175,8 @@ of each ``u_clocking*u_*_mux*u_root``), as the routed-layout gate does.
 
 The view check times the netlist, SPEF and constraints in a fresh session of
 the router's timer and compares the worst slack with the routed-layout gate,
-which times the database one corner a session. On the release run
-(signoff-4):
+which times the database one corner a session. On the release 1.1 run
+(signoff-5):
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +189,16 @@ which times the database one corner a session. On the release run
      - Hold, views (ps)
    * - func
      - SS
-     - 12.9
-     - 12.9
+     - 16.5
+     - 16.5
      - 31.7
      - 31.7
    * - func
      - FF
-     - 195.2
-     - 195.2
-     - 9.7
-     - 9.7
+     - 200.5
+     - 200.5
+     - 7.7
+     - 7.7
    * - shift
      - SS
      - 739.1
@@ -207,8 +209,8 @@ which times the database one corner a session. On the release run
      - FF
      - 786.8
      - 786.8
-     - 10.4
-     - 10.4
+     - 9.5
+     - 9.5
 
 On the views of route-3, OpenSTA read a worst setup slack of 239.5 ps in
 functional mode at FF (router's timer 217.2 ps), and a worst hold slack of
@@ -272,30 +274,30 @@ the flat block:
      - 754.2 / 754.3
      - 11.3 / 11.2
    * - pb_req_out
-     - 152.0 / 92.0
+     - 149.5 / 89.5
      - 303.3 / 243.9
-     - 514.2 / 476.8
+     - 512.9 / 475.6
      - 142.4 / 102.7
    * - enq_in
-     - 406.4 / 406.5
-     - 65.8 / 65.7
+     - 406.5 / 406.5
+     - 63.3 / 63.2
      - 548.0 / 548.0
-     - 9.7 / 9.6
+     - 7.7 / 7.6
    * - enq_ready_out
-     - 171.8 / 111.8
-     - 303.0 / 243.3
-     - 446.2 / 409.0
-     - 142.7 / 105.7
+     - 169.1 / 109.1
+     - 304.9 / 245.2
+     - 444.4 / 407.2
+     - 143.6 / 106.7
    * - axil_in
-     - 234.4 / 234.6
-     - 75.4 / 75.2
-     - 514.1 / 514.2
-     - 15.0 / 14.9
+     - 235.8 / 236.0
+     - 73.3 / 73.1
+     - 514.9 / 515.0
+     - 13.8 / 13.7
    * - axil_out
-     - 237.7 / 177.7
-     - 302.5 / 243.0
-     - 526.4 / 489.1
-     - 142.0 / 105.2
+     - 234.8 / 174.8
+     - 302.6 / 243.2
+     - 525.0 / 487.6
+     - 142.8 / 105.9
    * - sched_in
      - 899.2 / 899.4
      - 71.8 / 71.7
@@ -303,23 +305,23 @@ the flat block:
      - 18.1 / 18.0
    * - sched_out
      - 784.0 / 717.2
-     - 236.7 / 170.3
+     - 226.6 / 160.2
      - 1190.1 / 1142.3
-     - 121.4 / 81.6
+     - 117.9 / 78.1
    * - scan_in
      - 70.1 / 70.4
-     - 100.3 / 100.1
+     - 100.3 / 100.2
      - 255.0 / 255.1
      - 25.3 / 25.1
    * - scan_out
-     - 12.9 / -11.3
-     - 248.6 / 224.1
-     - 195.2 / 179.1
-     - 135.6 / 119.6
+     - 33.2 / 9.1
+     - 230.5 / 206.2
+     - 200.5 / 184.5
+     - 129.0 / 112.9
 
-These figures are from the view check of the release run (signoff-4, the
-layout of route-4i). The inputs agree within 0.3 ps. The outputs of the model
-are 16 to 67 ps worse than the flat figures, by the clock path that the flat block's reference
+These figures are from the view check of the release 1.1 run (signoff-5,
+the layout of eco1-e). The inputs agree within 0.3 ps. The outputs of the
+model are 16 to 67 ps worse than the flat figures, by the clock path that the flat block's reference
 register shares with the launching register, which the flat timer credits as
 common path. A top has no such credit against a neighbour's register, so the
 model's figure is the one to hold against. Without that credit the flat
@@ -387,9 +389,9 @@ Known limitations
   timer in three cases (see Constraints); the difference was not analysed,
   and OpenSTA was not run on the release views.
 - In functional mode the constraints time the scan outputs against clk_core
-  like the lanes. Without the common-path credit the model gives -11.3 ps of
-  setup slack there at SS (flat block +12.9 ps). The scan outputs carry no
-  functional data.
+  like the lanes, although they carry no functional data. Each chain ends on
+  a clk_div4 register, and the model's setup slack there at SS is +9.1 ps
+  (flat block +33.2 ps); in release 1.0 it was -11.3 ps.
 - The equivalence proof of the routed netlist holds in functional mode only.
 - The sign-off DRC deck checks a share of the die's windows in each run;
   twelve draws on the release layout checked 231 of the 304 windows, and the

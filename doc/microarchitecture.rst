@@ -55,7 +55,10 @@ Register slave (``txs_axil``, div2)
 Holds the RW registers and drives ``cfg_*`` from flip-flops. Reads the status
 inputs directly (they are registers in related domains). Gives SLVERR for
 core-domain reads while ``rst_core_div2`` is high. ``align_clear`` is a one
-div2 cycle pulse for a write of 1 to ``STATUS[8]``.
+div2 cycle pulse for a write of 1 to ``STATUS[8]``. From release 1.1 (ECO 1)
+a ``LAST_DESC_LO`` read answered with OKAY loads ``last_desc[47:32]`` into
+``held_desc_high`` at the edge where its response is formed, and
+``LAST_DESC_HI`` reads ``held_desc_high``; the div2 reset clears it.
 
 
 Enqueue and bank frame (``txs_enqueue``)

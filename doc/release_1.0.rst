@@ -66,6 +66,8 @@ and none pending, with every own check and ``make views`` passing. The
 release run, ``signoff run signoff/sayama_txs.toml --release`` on the same
 layout against that run's record (commit 2c872ec, run release-b), ended in
 SIGNOFF PASS with 29 checks passed and the record's 17 figures matched. signoff/pending is empty.
+From release 1.1 on, ``make signoff-1.0`` runs this sign-off, and ``make
+signoff`` signs off release 1.1.
 
 .. list-table::
    :header-rows: 1

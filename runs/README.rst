@@ -79,6 +79,18 @@ record of each run is beside this table.
      - 0
      - 19,473 (cells and macros, 71% of the core)
 
+   * - `eco1-e`_ (ECO 1 on route-4i)
+     - 19b71a8 (patched RTL)
+     - ECO stage, routed, extracted, GDS
+     - +16.5 / +183.2 / +138.0
+     - 0
+     - met at SS and FF in both modes (flow's own timer: +7.7 ps at worst,
+       functional mode at FF)
+     - not run (incremental routing of the touched nets)
+     - 0
+     - route-4i's and 54 cells (71% of the core)
+
+.. _eco1-e: eco_1.rst
 .. _trial-place: trial_place.rst
 .. _ci-2: ci_2.rst
 .. _route-1: route_1.rst
@@ -116,8 +128,10 @@ Function runs of the sign-off command:
 .. _bench-1: bench_1.rst
 
 Whole runs of the sign-off command. ``signoff.csv`` beside this table is
-written by the command itself (``signoff run ... --record``) from run
-signoff-4, and later whole runs are held to its figures.
+written by the command itself (``signoff run ... --record``): its
+``sayama_txs`` rows from run signoff-4 (release 1.0) and its
+``sayama_txs-eco1`` rows from run signoff-5 (release 1.1), and later whole
+runs of each configuration are held to them.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +166,22 @@ signoff-4, and later whole runs are held to its figures.
      - route-4i, 2c872ec, against the record of signoff-4
      - SIGNOFF PASS, 29 passed, record 17 of 17 figures matched
      - none
+   * - eco1-signoff-a (ECO configuration)
+     - eco1-b, working tree after 199c890
+     - ended after 36 min when the layout changed; 12 checks had passed
+     - frozen (the start database was unreadable to the command's reader;
+       the start is now release 1.0's DEF)
+   * - `signoff-5`_ (clean ``make signoff``, release 1.1)
+     - eco1-e, 19b71a8
+     - SIGNOFF PASS, 29 passed; every own check passed
+     - none
+   * - release-c (``--release``, ECO configuration)
+     - eco1-e, 9fa30cf, against the record of signoff-5
+     - SIGNOFF PASS, 30 passed, record 17 of 17 figures matched
+     - none
 
 .. _signoff-1: signoff_1.rst
 .. _signoff-2: signoff_2.rst
 .. _signoff-3: signoff_3.rst
 .. _signoff-4: signoff_4.rst
+.. _signoff-5: signoff_5.rst
