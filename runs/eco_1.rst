@@ -22,8 +22,8 @@ On the RTL of release 1.0 it fails::
   desc_pair: 390 pairs, 374 torn, 191 same-edge, 4 SLVERR LO reads across a core reset
 
 The four-state simulator gives 375 torn pairs. With the RTL patch
-(``eco/eco1/1_rtl.patch``) every run passes in both simulators, 20 of 20 and
-40 of 40. The reference model does not hold the register slave and needs no
+(``eco/eco1/1_rtl.patch``) every run passes, 20 of 20 in Verilator and 40 of
+40 with the four-state simulator's runs added. The reference model does not hold the register slave and needs no
 patch. A review of the change worked its cases through the RTL and the text
 and found the response edge of the first text one edge late (R19), three
 gaps in the text, and the longer scan chain (R20).

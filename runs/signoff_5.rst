@@ -2,8 +2,8 @@ Clean make signoff of release 1.1, and the release run
 ======================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 19b71a8,
-with ``build/`` linked to an empty folder and ``../shared/lock`` beside the
-clone, on this machine's 15 cores. It rebuilt release 1.0 from the RTL to
+with ``build/`` linked to an empty folder and the locked limits where the
+lock check reads them, on this machine's 15 cores. It rebuilt release 1.0 from the RTL to
 GDS (its DEF equal byte for byte to that of signoff-4), applied the ECO's
 patches to a copy of the sources, synthesized the copy, ran the ECO stage
 (layout eco1-e, DEF equal byte for byte to the build in the working tree),
