@@ -239,3 +239,16 @@ without a marker beyond the rules that stock blocks break
 row 1, which holds four of the swapped cells, was drawn by none of these
 seeds nor by any of the twelve draws on release 1.0's layout, and is not
 checked.
+
+Release 1.0's configuration after the split
+-------------------------------------------
+
+The modes, macros, exceptions, port budgets and power sources of the
+sign-off configuration moved into ``signoff/sayama_txs.common.toml``, which
+both configurations include. To see that release 1.0's configuration judges
+as before, ``signoff run signoff/sayama_txs.toml -j 3`` was started on the
+release 1.0 build of this run (DEF equal to signoff-4's). At the time of this
+record 23 checks had passed, among them slack 42 of 42, bench 15 of 15,
+gatesim 22 of 22, drc and mutants 30 of 30 and 18 of 20; exceptions, clocks,
+constrained, sdc, goals and record had not reported, so this run is not a
+sign-off of release 1.0.
