@@ -6,9 +6,11 @@ include flow/$(BLOCK)/config.mk
 # An ECO changes the routed database of the release before it. It builds in a
 # results folder of its own, from a copy of the sources with its patches
 # applied (make ECO=eco1 eco-source), while rtl/ and tb/ stay those of that
-# release.
+# release. ECO 2 changes the 1.3 GHz grade (make GRADE=1300 ECO=eco2), with
+# its patches applied on top of the grade's.
 ECO ?=
 ECO_NAME := eco1
+GRADE_ECO_NAME := eco2
 
 # A speed grade runs the function of a release at another clock, in the same
 # outline with the same pins, from synthesis on (make GRADE=1300). It builds
@@ -16,16 +18,16 @@ ECO_NAME := eco1
 GRADE ?=
 GRADE_NAME := 1300
 ifneq ($(GRADE),)
-ifneq ($(ECO),)
-$(error a grade and an ECO are built apart)
-endif
 include flow/$(BLOCK)/grade_$(GRADE).mk
 endif
+ifneq ($(ECO),)
+-include flow/$(BLOCK)/$(ECO).mk
+endif
 
-SUFFIX := $(if $(ECO),-$(ECO))$(if $(GRADE),-$(GRADE))
+SUFFIX := $(if $(GRADE),-$(GRADE))$(if $(ECO),-$(ECO))
 LEVEL := $(BLOCK)$(SUFFIX)
-BASE_RESULTS := build/$(BLOCK)
-PATCH_SET := $(if $(ECO),$(ECO),$(GRADE_FUNCTION))
+BASE_RESULTS := build/$(BLOCK)$(if $(GRADE),-$(GRADE))
+PATCH_SET := $(strip $(if $(GRADE),$(GRADE_FUNCTION)) $(ECO))
 SOURCE_ROOT := $(if $(PATCH_SET),build/$(LEVEL)/source,.)
 ifneq ($(PATCH_SET),)
 RTL_SOURCES = $(addprefix $(SOURCE_ROOT)/,$(RTL_FILES))
@@ -51,7 +53,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: trial-pairs eco-guard-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
+.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -121,7 +123,14 @@ $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/8_route.odb,$$(PNR_
 else
 $(RESULTS)/9_eco.sum: $(RESULTS)/1_synth.v
 $(eval $(call stage,9_eco,flow/$(BLOCK)/$(ECO).tcl,$(BASE_RESULTS)/final.odb,$(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_BASE_REPORTS)/clock_sinks.txt $(STAGE_SDC) $$(PNR_FAST_LIBS)))
+ifeq ($(ECO_ROUTE),)
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_eco.odb,$$(PNR_FAST_LIBS)))
+else
+# a metal-only ECO routes its changed nets in a stage of its own, with every
+# other wire held
+$(eval $(call stage,9_route,$(ECO_ROUTE),$(RESULTS)/9_eco.odb,$(ECO_ROUTE_INPUTS)))
+$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_route.odb,$$(PNR_FAST_LIBS)))
+endif
 endif
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -135,15 +144,17 @@ cts: $(RESULTS)/6_cts.odb
 groute: $(RESULTS)/7_groute.odb
 shift: $(RESULTS)/7_shift.odb
 route: $(RESULTS)/8_route.odb
+eco-route: $(RESULTS)/9_route.odb
 final: $(RESULTS)/final.odb
 eco: $(RESULTS)/9_eco.odb
 
 # the sources of an ECO or a grade: a copy with the ECO's patches applied
-ECO_PATCHES = $(sort $(wildcard eco/$(PATCH_SET)/*.patch))
+ECO_PATCHES = $(foreach set,$(PATCH_SET),$(sort $(wildcard eco/$(set)/*.patch)))
 eco-source: | build
 	test -n "$(PATCH_SET)" && test -n "$(ECO_PATCHES)"
+	for set in $(PATCH_SET); do test -n "$$(ls eco/$$set/*.patch)" || exit 1; done
 	rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT)/tests
-	cp -r rtl tb model sim tools $(SOURCE_ROOT)/
+	cp -r rtl tb model sim tools doc $(SOURCE_ROOT)/
 	cp -r tests/xcheck $(SOURCE_ROOT)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(SOURCE_ROOT) < $$patch || exit 1; done
 
@@ -418,6 +429,26 @@ eco-guard-bad: $(BASE_RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
 	grep -F 'last_desc bit 40 reaches' $(LOGS)/eco_guard_bad.log
 	grep -qF 'u_axil.axil_rdata\[9\]$$_DFFE_PP_/D' $(LOGS)/eco_guard_bad.log
 	test ! -e $(ECO_BAD_DIR)/9_eco.odb
+
+# ECO 2's stage on a start whose XOR2 spares are all taken, which must stop
+# at the write decode with the kind named; and its routing on a list that
+# leaves out a changed net and on a result with a held wire moved, each of
+# which must fail
+ECO_SPARES_BAD_DIR = $(RESULTS)/eco_spares_bad
+eco-spares-bad: $(BASE_RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
+	test -n "$(ECO_ROUTE)"
+	rm -rf $(ECO_SPARES_BAD_DIR) && mkdir -p $(ECO_SPARES_BAD_DIR)/reports
+	STAGE_INPUT=$(BASE_RESULTS)/final.odb BAD_OUTPUT=$(ECO_SPARES_BAD_DIR)/start.odb \
+	  $(PNR_RUN) tests/cases/eco_spares/xor_taken.tcl > $(LOGS)/eco_spares_bad.log 2>&1 || { tail -20 $(LOGS)/eco_spares_bad.log; exit 1; }
+	STAGE=9_eco STAGE_INPUT=$(ECO_SPARES_BAD_DIR)/start.odb RESULTS=$(ECO_SPARES_BAD_DIR) REPORTS=$(ECO_SPARES_BAD_DIR)/reports \
+	  $(PNR_RUN) flow/$(BLOCK)/$(ECO).tcl >> $(LOGS)/eco_spares_bad.log 2>&1; test $$? -ne 0
+	grep -F 'FAIL: no free spare of kind xor2 left for eco2_index_56' $(LOGS)/eco_spares_bad.log
+	test ! -e $(ECO_SPARES_BAD_DIR)/9_eco.odb
+
+eco-route-bad: $(RESULTS)/9_route.odb | $(LOGS)
+	test -n "$(ECO_ROUTE)"
+	ECO_ROUTE=$(ECO_ROUTE) PNR_RUN="$(PNR_RUN)" STAGE=9_route STAGE_INPUT=$(RESULTS)/9_eco.odb \
+	  python3 tests/cases/eco_route/bad_input.py > $(LOGS)/eco_route_bad.log 2>&1; status=$$?; cat $(LOGS)/eco_route_bad.log; exit $$status
 
 check-lockups-bad:
 	python3 scripts/check_lockups.py tests/cases/lockups/functional_load.v; test $$? -eq 1

@@ -1,0 +1,5 @@
+# ECO 2: revision B of the 1.3 GHz grade, wired from its spare cells; the
+# changed nets are routed alone on M2 to M6, every other wire held
+ECO_ROUTE := flow/sayama_txs/eco2_route.tcl
+ECO_ROUTE_INPUTS := scripts/def_splice.py
+export ECO_NETS = $(REPORTS)/eco2_nets.txt
