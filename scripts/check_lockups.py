@@ -3,7 +3,9 @@
 
 The equivalence proof reads each lockup latch as a buffer, which holds in
 functional mode only if the latch's output, through any buffers and
-inverters, ends on SI pins of scan flip-flops.
+inverters, ends on SI pins of scan flip-flops. Spare cells on the way are
+passed too: a metal-only revision puts them between a chain and a scan input,
+where they pass the chain while scan_en is high and hold it off otherwise.
 
 usage: check_lockups.py NETLIST.v
 """
@@ -51,7 +53,7 @@ def main():
                 continue
             seen.add(net)
             for load_cell, load, pin in loads.get(net, []):
-                if PASS_THROUGH.match(load_cell):
+                if PASS_THROUGH.match(load_cell) or load.startswith("spare_"):
                     visit.append(instances[load][1].get("Y", ""))
                 elif pin == "SI" and load_cell.startswith("SDF"):
                     ends += 1

@@ -21,8 +21,10 @@ proc output_iterm {inst} {
 }
 
 # The next element of a chain behind a net: a scan input, a lockup latch or
-# the scan_out port, passed through buffers and inverters. Anything else on
-# the way is functional load.
+# the scan_out port, passed through buffers and inverters, and through spare
+# cells, which a metal-only revision wires into a chain as gates that pass
+# the chain while scan_en is high. Anything else on the way is functional
+# load.
 proc next_element {net} {
   set found {}
   set visit [list $net 0]
@@ -47,6 +49,11 @@ proc next_element {net} {
         set output [output_iterm $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend visit [$output getNet] [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
+        }
+      } elseif {[string match spare_* [$inst getName]]} {
+        set output [output_iterm $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend visit [$output getNet] [expr {[regexp {^(NAND|NOR|AOI|OAI|INV)} $master] ? !$inverted : $inverted}]
         }
       }
     }
