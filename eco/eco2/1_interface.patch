@@ -36,7 +36,7 @@
       - [15:0] cells lost to a div2 reset, saturating
     * - 0x1C
       - SLOT_COUNT
-@@ -474,6 +476,70 @@
+@@ -474,6 +476,66 @@
  the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used
  as they stand at each pick and visit.
  
@@ -65,7 +65,7 @@
 +       phase 0, T + 2 core cycles if T starts phase 2
 +   * - LOST_CELLS
 +     - ``clk_core``
-+     - T itself
++     - T + 2 core cycles, the next ``clk_div2`` edge
 +
 +At the clearing edge the counter takes the events of that edge alone:
 +``REFUSED_LOADS`` becomes 1 if a load is refused at that edge and 0
@@ -79,14 +79,10 @@
 +Resets). A refused load is counted at the ``clk_div4`` edge where its
 +``sched_in_first`` word is taken.
 +
-+A read of ``REFUSED_LOADS`` returns the count before the clear if its
-+response is formed at or before the clearing edge, and the count since the
-+clear if it is formed after it. ``LOST_CELLS`` is read from a copy that
-+follows the counter one core cycle later, so a read of it returns the count
-+since the clear if its response is formed at a ``clk_div2`` edge after the
-+clearing edge, and the count before the clear otherwise. A read issued after
-+the write's response has its response formed at least two ``clk_div2`` edges
-+after T, so it returns the count since the clear.
++The slave handles one access at a time, so a read that follows the write has
++its response formed at least eight core cycles after T, after the clearing
++edge, and returns the count since the clear. ``LOST_CELLS`` is read from a
++copy that follows the counter one core cycle later.
 +
 +Clears of the two counters are independent, and a second write to a counter
 +starts a second clear at its own T, however soon it follows the first.
@@ -100,14 +96,14 @@
 +the ready outputs go low) gets no response, but its clear takes place, with
 +that edge as T. A write accepted earlier has its response, which the div2
 +reset may drop, and clears as usual. A write accepted at the edge where the
-+div2 reset takes hold therefore clears ``LOST_CELLS`` two core cycles before
-+the first cells lost to that reset are counted, and every cell lost to it is
-+counted after the clear.
++div2 reset takes hold therefore clears ``LOST_CELLS`` at the edge where the
++first cells lost to that reset are counted, which are counted after the
++clear with every later one.
 +
  STATUS and the read-only registers from 0x14 to 0x28 are read from other
  domains. An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
  response is formed while the core reset is asserted gets SLVERR and reads 0.
-@@ -548,7 +614,11 @@
+@@ -548,7 +610,12 @@
         with its registers. ``enq_ready``, ``pb_req_valid`` and the AXI outputs
         are low. No pick is made. Cells requested but not fully returned are
         lost: their positions send zeros with an inverted check word, and
@@ -115,8 +111,9 @@
 +       ``LOST_CELLS`` counts them. Slots keep running. Each plane loses at
 +       most one cell at each core edge, and its lost cells are counted at
 +       consecutive core edges from the fourth after the ``clk_div2`` edge
-+       where the reset takes hold (the edge after which the ready outputs
-+       are low), one edge for each cell.
++       where the reset takes hold (the second ``clk_div2`` edge after
++       ``rst_div2_n`` falls, after which the ready outputs are low), one
++       edge for each cell.
     * - rst_div4_n
       - Clears the estimator, the epoch and any table load in progress. The
         schedule port outputs are low. A swap already pending stays pending.

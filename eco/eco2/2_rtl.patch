@@ -66,8 +66,8 @@
 +  // A write of REFUSED_LOADS or LOST_CELLS is decoded in the cycle before its
 +  // response, leaving out address bit 5, since write_mapped already excludes
 +  // indices 13 and 14. The REFUSED_LOADS clear is held for a second cycle,
-+  // so that exactly one clk_div4 edge takes it. The register has no reset,
-+  // so a write that a div2 reset abandons at its response still clears.
++  // so that exactly one clk_div4 edge takes it; the register has no reset, so
++  // a write that a div2 reset abandons at its response still clears.
 +  logic write_refused;
 +  logic refused_clear_held;
 +
@@ -115,21 +115,26 @@
    output logic [15:0]             slot_count,
    output logic                    slot_switch,
    output logic                    guard_start,
-@@ -558,13 +559,26 @@
+@@ -558,13 +559,31 @@
      end
    end
  
 +  // clear from the register slave
-+  // The crossing register sits on the late branch of the core tree, with the
-+  // other registers that take data from clk_div2. A write is high for one
-+  // clk_div2 cycle, and the register takes it at the edge that ends the
-+  // cycle's even phase, so the count restarts at the next clk_div2 edge from
-+  // the cells counted at that edge. The copy for the slave moves only at the
-+  // other edges.
++  // The write is high for one clk_div2 cycle. lost_clear_hold_n, the
++  // crossing register, sits on the late branch of the core tree with the
++  // other registers that take data from clk_div2; it holds the complement of
++  // the write from the end of that cycle's even phase to the end of the next
++  // clk_div2 cycle's even phase. lost_clear is then high for the cycle that
++  // ends at the following clk_div2 edge, where the count restarts from the
++  // cells counted at that edge. The copy for the slave moves only at the
++  // other edges. Neither register has a reset, so a write that a div2 reset
++  // abandons at its response still clears.
++  logic lost_clear_hold_n;
 +  logic lost_clear;
 +
 +  always_ff @(posedge core_clk) begin
-+    lost_clear <= write_lost & ~frame_phase[0];
++    lost_clear_hold_n <= ~((write_lost & ~frame_phase[0]) | (~lost_clear_hold_n & frame_phase[0]));
++    lost_clear <= ~lost_clear_hold_n & ~frame_phase[0];
 +  end
 +
    always_ff @(posedge core_clk) begin
