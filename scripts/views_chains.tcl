@@ -20,17 +20,95 @@ proc output_iterm {inst} {
   return NULL
 }
 
+# values in shift mode of the spare cells that a metal-only revision wires
+# in, from scan_en high: 0, 1 or x
+proc value_of {net} {
+  return [expr {[dict exists $::shift_values $net] ? [dict get $::shift_values $net] : "x"}]
+}
+
+proc spare_value {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getMTerm] getName] [value_of [$iterm getNet]]
+    }
+  }
+  set values [dict values $inputs]
+  set master [[$inst getMaster] getName]
+  switch -regexp -- $master {
+    {^AND} { set y [expr {"0" in $values ? 0 : ("x" in $values ? "x" : 1)}] }
+    {^NAND} { set y [expr {"0" in $values ? 1 : ("x" in $values ? "x" : 0)}] }
+    {^OR} { set y [expr {"1" in $values ? 1 : ("x" in $values ? "x" : 0)}] }
+    {^NOR} { set y [expr {"1" in $values ? 0 : ("x" in $values ? "x" : 1)}] }
+    {^INV} { set a [dict get $inputs A]; set y [expr {$a eq "x" ? "x" : !$a}] }
+    {^BUF} { set y [dict get $inputs A] }
+    {^AOI22|^OAI22} {
+      set pairs {}
+      foreach group {{A1 A2} {B1 B2}} {
+        set pair [lmap pin $group {dict get $inputs $pin}]
+        if {[string match AOI* $master]} {
+          lappend pairs [expr {"0" in $pair ? 0 : ("x" in $pair ? "x" : 1)}]
+        } else {
+          lappend pairs [expr {"1" in $pair ? 1 : ("x" in $pair ? "x" : 0)}]
+        }
+      }
+      if {[string match AOI* $master]} {
+        set or [expr {"1" in $pairs ? 1 : ("x" in $pairs ? "x" : 0)}]
+        set y [expr {$or eq "x" ? "x" : !$or}]
+      } else {
+        set and [expr {"0" in $pairs ? 0 : ("x" in $pairs ? "x" : 1)}]
+        set y [expr {$and eq "x" ? "x" : !$and}]
+      }
+    }
+    default { set y x }
+  }
+  return $y
+}
+
+set shift_values [dict create]
+set visit [list [[$block findBTerm scan_en] getNet] 1]
+while {[llength $visit]} {
+  lassign $visit net value
+  set visit [lrange $visit 2 end]
+  dict set shift_values $net $value
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      lappend visit [[[$iterm getInst] findITerm Y] getNet] [expr {[string match INV* $master] ? !$value : $value}]
+    }
+  }
+}
+set spare_cells [lmap inst [$block getInsts] {
+  expr {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] &&
+        [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL" ? $inst : [continue]}
+}]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $spare_cells {
+    set net [[$inst findITerm Y] getNet]
+    set value [spare_value $inst]
+    if {$value ne [value_of $net]} {
+      dict set shift_values $net $value
+      set changed 1
+    }
+  }
+}
+
 # The next element of a chain behind a net: a scan input, a lockup latch or
 # the scan_out port, passed through buffers and inverters, and through spare
 # cells, which a metal-only revision wires into a chain as gates that pass
-# the chain while scan_en is high. Anything else on the way is functional
-# load.
+# the chain while scan_en is high; one whose output scan_en holds constant
+# passes nothing. Anything else on the way is functional load.
 proc next_element {net} {
   set found {}
   set visit [list $net 0]
+  set seen {}
   while {[llength $visit]} {
     lassign $visit net inverted
     set visit [lrange $visit 2 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port $bterm $inverted]
@@ -50,9 +128,9 @@ proc next_element {net} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend visit [$output getNet] [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
         }
-      } elseif {[string match spare_* [$inst getName]]} {
+      } elseif {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
         set output [output_iterm $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [value_of [$output getNet]] eq "x"} {
           lappend visit [$output getNet] [expr {[regexp {^(NAND|NOR|AOI|OAI|INV)} $master] ? !$inverted : $inverted}]
         }
       }
@@ -77,7 +155,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   while 1 {
     set found [next_element $net]
     if {[llength $found] != 1} {
-      fail "chain $index after [expr {$last eq {} ? {scan_in} : $last}] leads to [llength $found] scan elements"
+      fail "chain $index after [expr {$last eq {} ? {scan_in} : $last}] leads to [llength $found] scan elements:\
+        [join [lmap element $found {[lindex $element 1] getName}] {, }]"
     }
     lassign [lindex $found 0] kind element through
     set inverted [expr {$inverted ^ $through}]

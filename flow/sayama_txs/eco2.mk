@@ -3,3 +3,6 @@
 ECO_ROUTE := flow/sayama_txs/eco2_route.tcl
 ECO_ROUTE_INPUTS := scripts/def_splice.py
 export ECO_NETS = $(REPORTS)/eco2_nets.txt
+
+# the stage's own bad starts, run with the sign-off
+ECO_BAD := eco-spares-bad eco-route-bad

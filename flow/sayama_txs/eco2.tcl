@@ -121,7 +121,6 @@ proc move_loads {loads to} {
 # Flip-flops may lie further, since a spare whose clock net has wire on the
 # held layers cannot move to another leaf.
 set gate_reach_um 80
-set scan_reach_um 130
 set flop_reach_um 120
 set reach_um $gate_reach_um
 proc spare_kind {inst} {
@@ -188,7 +187,7 @@ proc upper_wire {net} {
   return 0
 }
 
-proc take_spare {kinds place purpose {reach ""}} {
+proc take_spare {kinds place purpose {reach ""} {leaf_moves 1}} {
   if {$reach eq ""} {
     set reach $::reach_um
   }
@@ -196,7 +195,7 @@ proc take_spare {kinds place purpose {reach ""}} {
   foreach pair $::spares {
     lassign $pair inst kind
     if {$kind ni $kinds || [dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
-    if {$kind eq "sdfh" && [upper_wire [pin_net $inst CLK]]} continue
+    if {$kind eq "sdfh" && $leaf_moves && [upper_wire [pin_net $inst CLK]]} continue
     set d [distance [center $inst] $place]
     if {$best eq "" || $d < $best_distance} {
       set best $inst
@@ -235,56 +234,99 @@ proc output_net {inst name} {
   return $net
 }
 
-# A clear reaches its loads through a spare buffer at their centre, which
-# drives the loads near it and, for loads further away, the buffer of the
-# spare group nearest to them, since a spare cell drives one unit.
-proc nearest_buffer {place exclude} {
-  set best ""
+# repeaters: a spare buffer, or two inverting spares of one group
+proc repeater_sites {} {
+  set sites {}
   foreach pair $::spares {
     lassign $pair inst kind
-    if {$kind ne "buf" || [dict exists $::used [$inst getName]] || ![spare_free $inst] ||
-        [lsearch -exact $exclude $inst] >= 0} continue
-    set d [distance [center $inst] $place]
-    if {$best eq "" || $d < $best_distance} {
-      set best $inst
-      set best_distance $d
+    if {[dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
+    if {$kind eq "buf"} {
+      lappend sites $inst
+    } elseif {$kind eq "inv"} {
+      regexp {^spare_([0-9]+)_} [$inst getName] -> group
+      set mates 0
+      foreach other {nand2 nor2 nor3 aoi22 oai22} {
+        set mate [[ord::get_db_block] findInst spare_${group}_$other]
+        if {$mate ne "NULL" && ![dict exists $::used [$mate getName]] && [spare_free $mate]} {
+          incr mates
+        }
+      }
+      if {$mates} {
+        lappend sites $inst
+      }
     }
   }
-  return $best
+  return $sites
 }
 
-proc distribute {net name {near_um 25}} {
-  set loads [loads_of $net]
-  set root [nearest_buffer [centroid [lmap load $loads {lindex $load 0}]] {}]
-  if {$root eq ""} {
-    fail "no free spare buffer for $name"
+proc make_repeater {net site name} {
+  if {[spare_kind $site] eq "buf"} {
+    set buffer [take_spare buf [center $site] $name]
+    connect $buffer A $net
+    return [output_net $buffer $name]
   }
-  set groups [dict create]
+  set first [make_inv $net [center $site] ${name}_n]
+  return [make_inv $first [center [driver_of $first]] $name]
+}
+
+# A net with many loads reaches them through a repeater at each cluster of
+# loads, and, beyond three clusters, a repeater at their centre ahead of
+# them, since a spare cell drives one unit.
+proc distribute {net name} {
+  set loads [loads_of $net]
+  if {[llength $loads] <= 4} return
+  set sites [repeater_sites]
+  set clusters [dict create]
   foreach load $loads {
     set place [center [lindex $load 0]]
-    set best [nearest_buffer $place [list $root]]
-    if {[um [distance [center $root] $place]] <= $near_um || $best eq "" ||
-        [um [distance [center $best] $place]] > $::reach_um / 2} {
-      dict lappend groups root $load
+    set best ""
+    foreach site $sites {
+      set d [distance [center $site] $place]
+      if {$best eq "" || $d < $best_distance} {
+        set best $site
+        set best_distance $d
+      }
+    }
+    if {$best eq "" || [um $best_distance] > 30} {
+      dict lappend clusters "" $load
     } else {
-      dict lappend groups [$best getName] $load
+      dict lappend clusters [$best getName] $load
     }
   }
-  set root [take_spare buf [center $root] ${name}_root]
-  connect $root A $net
-  set trunk [output_net $root ${name}_trunk]
+  set trunk $net
+  set named [lsearch -all -inline -not [dict keys $clusters] ""]
+  if {[llength $named] > 3} {
+    set root [centroid [lmap key $named {[ord::get_db_block] findInst $key}]]
+    set best ""
+    foreach site $sites {
+      if {[lsearch -exact $named [$site getName]] >= 0} continue
+      set d [distance [center $site] $root]
+      if {$best eq "" || $d < $best_distance} {
+        set best $site
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} {
+      set trunk [make_repeater $net $best ${name}_root]
+    }
+  }
   set index 0
-  dict for {key group_loads} $groups {
-    if {$key eq "root"} {
-      move_loads $group_loads $trunk
+  dict for {key group} $clusters {
+    if {$key eq ""} {
+      if {$trunk ne $net} {
+        move_loads $group $trunk
+      }
       continue
     }
-    set buffer [take_spare buf [center [[ord::get_db_block] findInst $key]] ${name}_$index]
-    connect $buffer A $trunk
-    move_loads $group_loads [output_net $buffer ${name}_$index]
+    set site [[ord::get_db_block] findInst $key]
+    if {[llength $group] == 1 && [um [distance [center $site] [center [lindex $group 0 0]]]] < 5} {
+      move_loads $group $trunk
+      continue
+    }
+    move_loads $group [make_repeater $trunk $site ${name}_$index]
     incr index
   }
-  puts "eco clear: [$net getName] reaches [llength $loads] loads through a buffer at their centre and $index more"
+  puts "eco clear: [$net getName] reaches [llength $loads] loads through $index repeaters[expr {$trunk ne $net ? { behind one at their centre} : {}}]"
 }
 
 # functions, each from the kinds that can make it
@@ -362,18 +404,20 @@ proc make_gate {kind pins place name} {
   return [output_net $inst $name]
 }
 
-# a spare flip-flop with its data, a clock leaf and the next link of a chain
-proc make_flop {d leaf place name} {
-  set inst [take_spare sdfh $place $name $::flop_reach_um]
+# a spare flip-flop with its data and its domain; a flop of the core's early
+# branch keeps the leaf that the tree gave it, the others move to a leaf of
+# their domain
+proc make_flop {d domain place name} {
+  set inst [take_spare sdfh $place $name $::flop_reach_um [expr {$domain ne "clk_core other"}]]
   if {$d ne ""} {
     connect $inst D $d
   }
-  if {$leaf ne ""} {
-    connect $inst CLK $leaf
+  if {$domain ne "clk_core other"} {
+    connect $inst CLK [nearest_leaf [lindex $domain 0] [center $inst]]
   }
   set net [new_net $name]
   connect $inst QN $net
-  lappend ::new_flops [list $inst $name]
+  lappend ::new_flops [list $inst $name $domain]
   return [list $inst $net]
 }
 set new_flops {}
@@ -409,7 +453,7 @@ proc nearest_copy {register inverted place {make 0}} {
   set best ""
   foreach pair [copies_of [pin_net $register QN]] {
     lassign $pair net polarity
-    if {$polarity != $inverted} continue
+    if {$polarity != $inverted || [upper_wire $net]} continue
     set driver [driver_of $net]
     set d [distance [center $driver] $place]
     if {$best eq "" || $d < $best_distance} {
@@ -436,7 +480,7 @@ proc nearest_copy_port {port place} {
   set best ""
   foreach pair [copies_of [$bterm getNet]] {
     lassign $pair net inverted
-    if {$inverted != 1} continue
+    if {$inverted != 1 || [upper_wire $net]} continue
     set driver [driver_of $net]
     set here [expr {$driver eq "NULL" ? [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]] : [center $driver]}]
     set d [distance $here $place]
@@ -478,15 +522,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # clock leaves
-# A divided register joins the nearest leaf that drives clk_div2 crossing
-# registers with buffers alone between it and the clk_div2 mux. The crossing
-# register of clk_core joins the nearest leaf of the core crossing branch,
-# found from the registers that the tree stage put on that branch.
+# A divided register joins the nearest leaf of clk_div2 registers with
+# buffers alone between it and the clk_div2 mux. The crossing register of
+# clk_core joins the nearest leaf of the core crossing branch, found from the
+# registers that the tree stage put on that branch. Leaves with wire on the
+# held layers are left out.
 set crossing_leaves [dict create clk_core {} clk_div2 {}]
 set sinks [open $::env(ECO_BASE_REPORTS)/clock_sinks.txt]
 while {[gets $sinks line] >= 0} {
   lassign $line domain kind name
-  if {$kind ne "crossing" || $domain ni {clk_core clk_div2}} continue
+  if {($domain eq "clk_core" && $kind ne "crossing") || $domain ni {clk_core clk_div2}} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -551,29 +596,227 @@ set index_odd [make_gate xor2 [list A [lindex $index_n 1] B [lindex $index_n 0]]
 set write_counter [make_gate and4 [list A $write_high B $index_odd C [pin_net $aw_wait QN] D [pin_net $w_wait QN]] \
   $slave_place eco2_write_counter]
 set write_refused_n [make_nand2 $write_counter [lindex $index_n 1] $slave_place eco2_write_refused_n]
-set write_lost_n [make_nand2 $write_counter [lindex $index_n 0] $slave_place eco2_write_lost_n]
+set write_lost [make_inv [make_nand2 $write_counter [lindex $index_n 0] $slave_place eco2_write_lost_n] \
+  $slave_place eco2_write_lost]
 
 # clear of REFUSED_LOADS
 # The write's cycle and the next one, from a register of the slave, so that
 # exactly one clk_div4 edge takes the clear.
 set write_refused [make_inv $write_refused_n $slave_place eco2_write_refused]
-lassign [make_flop $write_refused "" $slave_place eco2_refused_held_n] refused_held refused_held_n
-connect $refused_held CLK [nearest_leaf clk_div2 [center $refused_held]]
+lassign [make_flop $write_refused clk_div2 $slave_place eco2_refused_held_n] refused_held refused_held_n
 set refused_clear_n [make_and2 $write_refused_n $refused_held_n $slave_place eco2_refused_clear_n]
 
-# crossing register of LOST_CELLS
-# It sits on a leaf of the core crossing branch and takes a write at the edge
-# that ends the even phase of its clk_div2 cycle. Its data input is made after
-# the counter's gates have taken the spares nearest to the counter.
-lassign [make_flop "" "" [centroid $lost] eco2_lost_clear_n] lost_core lost_clear_n
-connect $lost_core CLK [nearest_leaf clk_core [center $lost_core]]
+# registers of the LOST_CELLS clear
+# The crossing register sits on a leaf of the core crossing branch and holds
+# the complement of the write from the end of its cycle's even phase to the
+# end of the next clk_div2 cycle's even phase; the clear register, on the
+# leaf that the tree gave it, is then high for the cycle that ends at the
+# following clk_div2 edge. Their data inputs are made after the counter's
+# gates have taken the spares nearest to the counter.
+lassign [make_flop "" "clk_core crossing" [centroid $lost] eco2_lost_hold] lost_hold_core lost_hold
+# the write's decode crosses from the slave to the crossing register through
+# a repeater half way, taken before the counters' gates
+set half [list [expr {([lindex $slave_place 0] + [lindex [center $lost_hold_core] 0]) / 2}] \
+  [expr {([lindex $slave_place 1] + [lindex [center $lost_hold_core] 1]) / 2}]]
+set best ""
+foreach site [repeater_sites] {
+  set d [distance [center $site] $half]
+  if {$best eq "" || $d < $best_distance} {
+    set best $site
+    set best_distance $d
+  }
+}
+if {$best eq ""} {
+  fail "no free spare to repeat the LOST_CELLS write towards the crossing register"
+}
+set write_lost [make_repeater $write_lost $best eco2_write_lost_far]
+lassign [make_flop "" "clk_core other" [centroid $lost] eco2_lost_clear_n] lost_core lost_clear_n
+
+# the register ahead of a net, through buffers and inverters
+proc scan_predecessor {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [pin_net $driver A]
+  }
+}
+
+# counter clears
+# A clear takes each counter through its synchronous reset: every net of the
+# reset whose loads feed only that counter takes the reset OR the clear
+# instead, which loads 0 into every bit at the clearing edge. The bits that a
+# clear loads with the count of its own edge then OR it in at their data
+# inputs. The loads are found from the reset's root by the registers that
+# their outputs reach.
+proc reaches_only {inst prefixes} {
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach pin [get_fanout -from [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] -endpoints_only] {
+      lappend ends [get_full_name $pin]
+    }
+  }
+  set inside 0
+  foreach end $ends {
+    foreach prefix $prefixes {
+      if {[string match "$prefix*" $end]} {
+        incr inside
+        break
+      }
+    }
+  }
+  return [expr {$inside == 0 ? "none" : ($inside == [llength $ends] ? "all" : "some")}]
+}
+
+# root: the reset's net, inverted: 1 where it carries the complement; cone:
+# the cells ahead of the counter's registers, outside which no load is read
+proc take_reset {root inverted prefixes cone clear_n place name} {
+  set loads {}
+  set visit [list $root $inverted]
+  set seen {}
+  while {[llength $visit]} {
+    lassign $visit net inverted
+    set visit [lrange $visit 2 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [loads_of $net] {
+      lassign $load inst pin
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master] && ![dict exists $cone [$inst getName]]} {
+        lappend visit [pin_net $inst Y] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        continue
+      }
+      if {![dict exists $cone [$inst getName]]} continue
+      set reach [reaches_only $inst $prefixes]
+      if {$reach eq "all"} {
+        lappend loads [list $inst $pin $inverted]
+      } elseif {$reach eq "some"} {
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+          fail "[$inst getName] takes the reset into [join $prefixes /] and other registers"
+        }
+        lappend visit [pin_net $inst Y] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      }
+    }
+  }
+  if {![llength $loads]} {
+    fail "no load of the reset feeds [join $prefixes /] alone"
+  }
+  set taken [dict create]
+  set gated 0
+  foreach load $loads {
+    lassign $load inst pin inverted
+    set net [pin_net $inst $pin]
+    if {[upper_wire $net]} {
+      # the net keeps its pins; the cell's output, which the reset holds at
+      # 0, is ANDed with the clear's complement instead
+      if {!$inverted || ![zero_forcing [[$inst getMaster] getName] $pin]} {
+        fail "[$inst getName]/$pin takes the reset from [$net getName], which has wire on the held layers"
+      }
+      set output [pin_net $inst Y]
+      set moved [loads_of $output]
+      set gate [make_and2 $output $clear_n [center $inst] ${name}_out_$gated]
+      move_loads $moved $gate
+      incr gated
+      continue
+    }
+    if {![dict exists $taken [$net getName]]} {
+      set net_name ${name}_[dict size $taken]
+      if {$inverted} {
+        dict set taken [$net getName] [make_and2 $net $clear_n [center $inst] ${net_name}_n]
+      } else {
+        set net_n [make_inv $net [center $inst] ${net_name}_in]
+        dict set taken [$net getName] [make_nand2 $net_n $clear_n [center [driver_of $net_n]] $net_name]
+      }
+    }
+    connect $inst $pin [dict get $taken [$net getName]]
+  }
+  puts "eco reset: [llength $loads] loads of the reset into [join $prefixes /] take the clear, on [dict size $taken] nets\
+    and behind $gated cells"
+}
+
+# whether 0 on a pin holds the cell's output at 0: any input of an AND, the
+# single-literal factor of an OR-AND
+proc zero_forcing {master pin} {
+  if {[regexp {^AND[2-5]x} $master]} {
+    return 1
+  }
+  switch -regexp -- $master {
+    {^OA21x} { return [expr {$pin eq "B"}] }
+    {^OA211x} { return [expr {$pin in {B C}}] }
+    {^OA31x} { return [expr {$pin eq "B1"}] }
+    {^OA331x} { return [expr {$pin eq "C1"}] }
+    {^OA333x} { return 0 }
+  }
+  return 0
+}
+
+proc fanin_cells {registers} {
+  set cone [dict create]
+  set pins [lmap register $registers {get_pins "[$register getName]/D"}]
+  foreach cell [get_fanin -to $pins -flat -only_cells -levels 8] {
+    dict set cone [get_full_name $cell] 1
+  }
+  return $cone
+}
+
+# REFUSED_LOADS
+# The estimator's reset is the OR of the div4 and core resets, made by the
+# gate that joins the two reset registers' outputs ahead of the counter. Bit 0
+# ORs in a load refused at the clearing edge outside both resets.
+set reset_inputs [dict create]
+foreach register [list $reset_div4 $reset_core_div4] {
+  foreach pair [copies_of [pin_net $register QN]] {
+    dict set reset_inputs [[lindex $pair 0] getName] $register
+  }
+}
+set refused_cone [fanin_cells $refused]
+set estimator_reset ""
+foreach inst [$block getInsts] {
+  if {![dict exists $refused_cone [$inst getName]]} continue
+  set from {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $reset_inputs [[$iterm getNet] getName]]} {
+      lappend from [dict get $reset_inputs [[$iterm getNet] getName]]
+    }
+  }
+  if {[llength [lsort -unique $from]] == 2} {
+    if {$estimator_reset ne ""} {
+      fail "more than one gate joins the two reset registers ahead of refused_loads"
+    }
+    set estimator_reset $inst
+  }
+}
+if {$estimator_reset eq "" || ![regexp {^(NAND2|AND2)} [[$estimator_reset getMaster] getName]]} {
+  fail "no NAND2 or AND2 joins the two reset registers ahead of refused_loads"
+}
+puts "eco reset: the estimator's reset is [$estimator_reset getName] ([[$estimator_reset getMaster] getName])"
+# the registers' QN are the resets' complements, so a NAND of them is the
+# reset and an AND its complement
+take_reset [pin_net $estimator_reset Y] [string match AND* [[$estimator_reset getMaster] getName]] \
+  u_estimator.refused_loads $refused_cone $refused_clear_n [center [lindex $refused 0]] eco2_refused_reset
+
+set place [centroid [list $reset_div4 $reset_core_div4]]
+set reset_n [make_and2 [nearest_copy $reset_div4 1 $place 1] [nearest_copy $reset_core_div4 1 $place 1] $place eco2_estimator_reset_n]
+set place [center [lindex $refused 0]]
+set load_valid [nearest_copy_port sched_in_valid $place]
+set load_first [nearest_copy_port sched_in_first $place]
+set refused_event [make_gate and4 [list A $load_valid B $load_first C [nearest_copy $swap_pending 0 $place 1] D $reset_n] \
+  $place eco2_refused_event]
+set refused_load [make_and2 $refused_event [make_inv $refused_clear_n $place eco2_refused_clear] $place eco2_refused_load]
+set data [pin_net [lindex $refused 0] D]
+connect [lindex $refused 0] D [make_or2 $data $refused_load $place eco2_refused_next_0]
 
 # LOST_CELLS
-# A clear loads the counter's registers through their scan inputs: the scan
-# enable pins take scan_en OR the clear, and each scan input is held at 0 in
-# functional mode, or at the value that the clearing edge loads. The data
-# inputs keep their paths, and the copy for the slave keeps the old data, as
-# it loads only at edges where the clear is low.
+# The core reset's gates ahead of lost_total also serve its copy for the
+# slave, so the clear loads the counter through its scan inputs instead: the
+# scan enable pins take scan_en OR the clear, and each scan input is scan_en
+# AND the chain, or for bits 0 to 3 scan_en ? chain : the cells counted at
+# the clearing edge. The data inputs keep their paths.
 proc from_scan_enable {net} {
   while {![llength [$net getBTerms]]} {
     set driver [driver_of $net]
@@ -585,90 +828,118 @@ proc from_scan_enable {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en"}]
 }
 
-# value: "" for 0, else a net and its polarity (1 when the net is the
-# complement of the value)
-proc load_through_scan {register enable value inverted name} {
+# the gates between a chain's net and a scan input pass the chain in shift
+# mode; the stage's own chain walk passes them, and the buffers put on a scan
+# input for hold
+set chain_gates [dict create]
+proc chain_cells {net chain} {
+  set cone {}
+  set visit [list $net]
+  while {[llength $visit]} {
+    set net [lindex $visit 0]
+    set visit [lrange $visit 1 end]
+    if {$net eq $chain} continue
+    set driver [driver_of $net]
+    lappend cone $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match eco2_* [[$iterm getNet] getName]]} {
+        lappend visit [$iterm getNet]
+      }
+    }
+  }
+  set on_chain [list $chain]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach gate $cone {
+      if {[dict exists $::chain_gates [$gate getName]]} continue
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $on_chain [$iterm getNet]] >= 0} {
+          dict set ::chain_gates [$gate getName] 1
+          lappend on_chain [[$gate findITerm Y] getNet]
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+}
+
+# value_n: "" for 0, else the complement of the value to load
+proc load_through_scan {register enable value_n name} {
   set scan_enable [pin_net $register SE]
   if {![from_scan_enable $scan_enable]} {
     fail "[$register getName] takes its scan enable from another source than scan_en"
   }
   set chain [pin_net $register SI]
   set place [center $register]
-  if {$value eq ""} {
+  if {$value_n eq ""} {
     set input [make_and2 $chain $scan_enable $place ${name}_scan]
   } else {
     set shift [make_nand2 $scan_enable $chain $place ${name}_shift]
-    set here [center [driver_of $shift]]
-    if {$inverted} {
-      set load [make_or2 $scan_enable $value $here ${name}_load]
-    } else {
-      set load [make_nand2 $::scan_enable_n $value $here ${name}_load]
-    }
-    set input [make_nand2 $shift $load $here ${name}_scan]
+    # the value's gate sits by the value's driver, so that a tapped functional
+    # net gains little wire
+    set load [make_or2 $scan_enable $value_n [center [driver_of $value_n]] ${name}_load]
+    set input [make_nand2 $shift $load [center [driver_of $shift]] ${name}_scan]
   }
+  chain_cells $input $chain
   connect $register SI $input
   connect $register SE $enable
 }
 
-set scan_enable_n [make_inv [pin_net [lindex $lost 0] SE] [center $lost_core] eco2_scan_enable_n]
+set scan_enable_n [make_inv [pin_net [lindex $lost 0] SE] $slave_place eco2_scan_enable_n]
 set lost_enable [make_nand2 $scan_enable_n $lost_clear_n [center $lost_core] eco2_lost_enable]
+
+# A gate on a scan input takes the chain's net from the register before it,
+# which may also carry a tight functional path, so the bits whose chain
+# comes from the register with the least slack take the nearest spares first.
+estimate_parasitics -placement
+set order {}
 for {set bit 0} {$bit < 16} {incr bit} {
-  if {$bit < 4} {
-    set burst_n [pin_net [find_register "u_sequencer.lost_burst\[$bit\]"] QN]
-    load_through_scan [lindex $lost $bit] $lost_enable $burst_n 1 eco2_lost_$bit
-  } else {
-    load_through_scan [lindex $lost $bit] $lost_enable "" 0 eco2_lost_$bit
+  set before [scan_predecessor [pin_net [lindex $lost $bit] SI]]
+  set slack 1e6
+  if {$before ne "NULL"} {
+    set paths [find_timing_paths -path_delay max -from [get_pins "[$before getName]/CLK"] -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+    }
   }
+  lappend order [list $bit $slack]
+}
+foreach pair [lsort -real -index 1 $order] {
+  set bit [lindex $pair 0]
+  set value_n ""
+  if {$bit < 4} {
+    set value_n [pin_net [find_register "u_sequencer.lost_burst\[$bit\]"] QN]
+  }
+  load_through_scan [lindex $lost $bit] $lost_enable $value_n eco2_lost_$bit
 }
 
-# the crossing register is high for the cycle that ends at the clk_div2 edge
-# where the response becomes valid
+# data of the two registers of the LOST_CELLS clear
+set place [center $lost_hold_core]
+set hold_next [make_gate aoi22 [list A1 $write_lost A2 [nearest_copy $phase0 1 $place 1] B1 $lost_hold \
+  B2 [nearest_copy $phase0 0 $place 1]] $place eco2_lost_hold_next_n]
+connect $lost_hold_core D $hold_next
 set place [center $lost_core]
-connect $lost_core D [make_nor2 $write_lost_n [nearest_copy $phase0 0 $place 1] $place eco2_lost_take]
+connect $lost_core D [make_and2 $lost_hold [nearest_copy $phase0 1 $place 1] $place eco2_lost_take]
 
 # ID
 # Bit 0 of the ID read becomes 0 and bit 1 becomes 1: both data inputs take
-# the term of a mapped read of index 0 in the cycle before its response, bit 1
-# only outside the div2 reset, which clears the read data.
+# the term of a mapped read of index 0 in the cycle before its response,
+# outside the div2 reset, which clears the read data.
 set read_place [centroid [concat $read_pending $read_mapped $read_index]]
 set index_zero [make_gate and4 [list A [pin_net [lindex $read_index 0] QN] B [pin_net [lindex $read_index 1] QN] \
   C [pin_net [lindex $read_index 2] QN] D [pin_net [lindex $read_index 3] QN]] $read_place eco2_read_index_zero]
-set index_other [make_inv $index_zero $read_place eco2_read_index_other]
-set read_id [make_gate nor3 [list A $index_other B [pin_net $read_pending QN] C [pin_net $read_mapped QN]] \
-  [centroid [list $rdata0 $rdata1]] eco2_read_id]
-set read_other [make_inv $read_id [center $rdata0] eco2_read_id_n]
+set read_live [make_gate nor3 [list A [pin_net $read_pending QN] B [pin_net $read_mapped QN] \
+  C [nearest_copy $reset_div2 0 $read_place 1]] $read_place eco2_read_live]
+set data_place [centroid [list $rdata0 $rdata1]]
+set read_id [make_and2 $index_zero $read_live $data_place eco2_read_id]
+set read_id_n [make_nand2 $index_zero $read_live $data_place eco2_read_id_n]
 set data0 [pin_net $rdata0 D]
-connect $rdata0 D [make_and2 $data0 $read_other [center $rdata0] eco2_rdata0_next]
+connect $rdata0 D [make_and2 $data0 $read_id_n [center $rdata0] eco2_rdata0_next]
 set data1 [pin_net $rdata1 D]
-set reset_n [nearest_copy $reset_div2 1 [center $rdata1] 1]
-set read_id_live [make_and2 $read_id $reset_n [center $rdata1] eco2_read_id_live]
-connect $rdata1 D [make_or2 $data1 $read_id_live [center $rdata1] eco2_rdata1_next]
+connect $rdata1 D [make_or2 $data1 $read_id [center $rdata1] eco2_rdata1_next]
 
-# REFUSED_LOADS
-# The same load through the scan inputs, with bit 0 taking a load refused at
-# the clearing edge outside the div4 and core resets.
-set place [center [lindex $refused 0]]
-set reset_n [make_and2 [nearest_copy $reset_div4 1 $place 1] [nearest_copy $reset_core_div4 1 $place 1] $place eco2_estimator_reset_n]
-set load_valid [nearest_copy_port sched_in_valid $place]
-set load_first [nearest_copy_port sched_in_first $place]
-set refused_event [make_gate and4 [list A $load_valid B $load_first C [nearest_copy $swap_pending 0 $place 1] D $reset_n] \
-  $place eco2_refused_event]
-set refused_enable [make_nand2 $scan_enable_n $refused_clear_n [center [lindex $refused 0]] eco2_refused_enable]
-# the scan inputs of the div4 counter are timed only in shift mode, so their
-# gates may lie further away
-set reach_um $::scan_reach_um
-for {set bit 0} {$bit < 16} {incr bit} {
-  if {$bit == 0} {
-    load_through_scan [lindex $refused $bit] $refused_enable $refused_event 0 eco2_refused_$bit
-  } else {
-    load_through_scan [lindex $refused $bit] $refused_enable "" 0 eco2_refused_$bit
-  }
-}
-set reach_um $gate_reach_um
-
-# clear fanout
-distribute $lost_enable eco2_lost_enable
-distribute $refused_enable eco2_refused_enable
 
 # scan
 # Each new register goes into a chain in front of the nearest register of its
@@ -696,7 +967,7 @@ proc scan_successor {net} {
       if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
         return [list latch $inst $iterm]
       }
-      if {[regexp {^(BUF|HB|INV)} $master] || ([spare_kind $inst] ne "" && [$inst findITerm Y] ne "NULL")} {
+      if {[regexp {^(BUF|HB|INV)} $master] || [dict exists $::chain_gates [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend visit $output
@@ -707,18 +978,6 @@ proc scan_successor {net} {
   fail "no scan element behind [$net getName]"
 }
 
-proc scan_predecessor {net} {
-  while 1 {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [pin_net $driver A]
-  }
-}
 
 # A register's domain is its clock and, for clk_core, its branch.
 set sink_domain [dict create]
@@ -736,8 +995,7 @@ proc domain_of {inst} {
 set chain_growth [dict create]
 set stitched {}
 foreach pair $new_flops {
-  lassign $pair flop name
-  set domain [expr {$flop eq $lost_core ? "clk_core crossing" : "clk_div2"}]
+  lassign $pair flop name domain
   set place [center $flop]
   set best ""
   foreach inst [$block getInsts] {
@@ -769,6 +1027,114 @@ foreach pair $new_flops {
   puts [format "eco scan: %s (%s) in chain %s before %s, %.1f um" [$flop getName] $name $chain [$best getName] [um $best_distance]]
 }
 
+# clear fanout
+distribute $lost_enable eco2_lost_enable
+distribute $refused_clear_n eco2_refused_clear_n
+
+# slew
+# A net that the revision drives or loads anew may be long for a spare cell or
+# for the register that drives it. Each such net whose slowest load slews
+# more than the target at the placement's estimate takes the free spare
+# buffer nearest its driver, which then drives the loads more than 10 um from
+# the driver. The estimate reads about 50 ps under the routed figure at SS,
+# hence a target of 120 ps against the limit of 200 ps.
+set slew_target_ps 120
+set repeaters 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set repaired 0
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* $name]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    set worst 0
+    set far {}
+    foreach load [loads_of $net] {
+      lassign $load inst pin
+      set slew [get_property [get_pins "[$inst getName]/$pin"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {[um [distance [center $inst] [center $driver]]] > 10} {
+        lappend far $load
+      }
+    }
+    if {$worst <= $slew_target_ps || ![llength $far]} continue
+    # the repeater that splits the longest reach best: a spare buffer, or two
+    # inverting spares of one group
+    set span 0
+    foreach load $far {
+      set span [expr {max($span, [distance [center [lindex $load 0]] [center $driver]])}]
+    }
+    set best ""
+    foreach pair $::spares {
+      lassign $pair inst kind
+      if {$kind ni {buf inv nand2 nor2 nor3 aoi22 oai22} || [dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
+      if {$kind ne "buf"} {
+        regexp {^spare_([0-9]+)_} [$inst getName] -> group
+        set mates 0
+        foreach other {inv nand2 nor2 nor3 aoi22 oai22} {
+          set mate [$block findInst spare_${group}_$other]
+          if {$mate ne "NULL" && ![dict exists $::used [$mate getName]] && [spare_free $mate]} {
+            incr mates
+          }
+        }
+        if {$mates < 2} continue
+      }
+      set reach [distance [center $inst] [center $driver]]
+      foreach load $far {
+        set reach [expr {max($reach, [distance [center $inst] [center [lindex $load 0]]])}]
+      }
+      # a buffer is taken before an inverter pair at the same reach
+      set cost [expr {$reach + ($kind eq "buf" ? 0 : [dbu 2])}]
+      if {$reach < 0.8 * $span && ($best eq "" || $cost < $best_cost)} {
+        set best $inst
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco slew: %s keeps %.1f ps, no free spare shortens its reach" $name $worst]
+      continue
+    }
+    incr ::repeaters
+    set repeated "eco2_repeat_$::repeaters"
+    if {[spare_kind $best] eq "buf"} {
+      set buffer [take_spare buf [center $best] $repeated]
+      connect $buffer A $net
+      set out [output_net $buffer $repeated]
+    } else {
+      set first [make_inv $net [center $best] ${repeated}_n]
+      set out [make_inv $first [center [driver_of $first]] $repeated]
+    }
+    move_loads $far $out
+    puts [format "eco slew: %s had %.1f ps, a repeater now drives %d loads" $name $worst [llength $far]]
+    incr repaired
+  }
+  if {!$repaired} break
+}
+
+# hold
+# An input of a new register whose data arrives too early at the fast corner
+# takes spare buffers in front of it, one at a time, until it has the flow's
+# hold margin.
+estimate_parasitics -placement
+foreach pair $new_flops {
+  set register [lindex $pair 0]
+  foreach pin {D SI} {
+    for {set count 0} {$count < 4} {incr count} {
+      set paths [find_timing_paths -path_delay min -to [get_pins "[$register getName]/$pin"] -group_path_count 1]
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack >= $::env(HOLD_MARGIN)} break
+      set name "eco2_hold_[$register getName]_${pin}_$count"
+      set buffer [take_spare buf [center $register] $name]
+      dict set ::chain_gates [$buffer getName] 1
+      connect $buffer A [pin_net $register $pin]
+      connect $register $pin [output_net $buffer $name]
+      estimate_parasitics -placement
+      puts [format "eco hold: %s/%s had %.1f ps, one more spare buffer" [$register getName] $pin $slack]
+    }
+  }
+}
+
 # reports
 set base [open $::env(ECO_BASE_REPORTS)/scan_chains.rpt]
 set table [open [report_file scan_chains.rpt] w]
@@ -792,8 +1158,8 @@ while {[gets $base line] >= 0} {
   puts $list $line
 }
 foreach pair $new_flops {
-  lassign $pair flop name
-  puts $list "[expr {$flop eq $lost_core ? "clk_core" : "clk_div2"}] crossing [$flop getName]"
+  lassign $pair flop name domain
+  puts $list "[lindex $domain 0] [expr {[llength $domain] > 1 ? [lindex $domain 1] : "crossing"}] [$flop getName]"
 }
 close $base
 close $list
@@ -836,28 +1202,6 @@ foreach name [lsort [dict keys $touched]] {
   puts $nets $name
 }
 close $nets
-
-# hold
-# An input of a new register whose data arrives too early at the fast corner
-# takes spare buffers in front of it, one at a time, until it has the flow's
-# hold margin.
-estimate_parasitics -placement
-foreach pair $new_flops {
-  set register [lindex $pair 0]
-  foreach pin {D SI} {
-    for {set count 0} {$count < 4} {incr count} {
-      set paths [find_timing_paths -path_delay min -to [get_pins "[$register getName]/$pin"] -group_path_count 1]
-      set slack [get_property [lindex $paths 0] slack]
-      if {$slack >= $::env(HOLD_MARGIN)} break
-      set name "eco2_hold_[$register getName]_${pin}_$count"
-      set buffer [take_spare buf [center $register] $name]
-      connect $buffer A [pin_net $register $pin]
-      connect $register $pin [output_net $buffer $name]
-      estimate_parasitics -placement
-      puts [format "eco hold: %s/%s had %.1f ps, one more spare buffer" [$register getName] $pin $slack]
-    }
-  }
-}
 
 # timing of the new paths before routing
 foreach check {max min} {
