@@ -53,7 +53,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
+.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -487,17 +487,21 @@ picture-spares: $(RESULTS)/$(PICTURE_STAGE).odb
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def
 
-# CI: the function checks beside the two layouts, three jobs at a time; each
+# CI: the function checks beside the layouts, three jobs at a time; each
 # layout runs to detailed routing, where the gate, the equivalence proof and
-# the early sign-off run on its databases
+# the early sign-off run on its databases; revision B of the grade runs its
+# stage on the grade's routed database, with the gate, the proof and the
+# stage's bad start
 ci: | build
 	$(MAKE) ECO=$(ECO_NAME) eco-source
 	$(MAKE) GRADE=$(GRADE_NAME) eco-source
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) eco-source
 	$(MAKE) -j 3 ci-function ci-layout ci-grade
 
 ci-function: signoff-function macro-test xcheck bench-four-state
 	$(MAKE) ECO=$(ECO_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) GRADE=$(GRADE_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 ci-layout: | build
 	$(MAKE) final
@@ -508,23 +512,27 @@ ci-layout: | build
 ci-grade: | build
 	$(MAKE) GRADE=$(GRADE_NAME) final
 	$(MAKE) GRADE=$(GRADE_NAME) route-gate equiv-rtl check-floorplan slvt early
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final route-gate equiv-rtl eco-spares-bad
 
 # the whole sign-off: the block rebuilt to GDS, the sign-off command on it,
 # and the project's own checks of what the command does not measure; every
 # part runs, and the target fails if any part failed
-# make signoff signs off both products side by side and fails if either
-# fails: release 1.1 (release 1.0's database rebuilt, the ECO on it, and the
-# sign-off of the ECO layout) and the 1.3 GHz grade. make signoff-1.1, make
-# signoff-1300 and make signoff-1.0 sign off one product each. The scan
-# replacement proof reads a stage that the ECO does not have.
+# make signoff signs off the two products that ship, side by side, and fails
+# if either fails: release 1.1 (release 1.0's database rebuilt, ECO 1 on it,
+# and the sign-off of that layout) and revision B of the 1.3 GHz grade
+# (revision A rebuilt, ECO 2 on it, and the sign-off of that layout). make
+# signoff-1.1, make signoff-1300 (revision A), make signoff-1300-eco2 and make
+# signoff-1.0 sign off one product each. The scan replacement proof reads a
+# stage that an ECO does not have.
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff/$(LEVEL)
+ECO_BAD ?= eco-guard-bad
 SIGNOFF_OWN = check-chains check-chains-broken xcheck clock-report check-clock-windows-bad clock-slew check-clock-slew-bad \
   route-gate route-gate-bad \
-  $(if $(ECO),eco-guard-bad,check-scan) equiv-rtl equiv-rtl-broken check-lockups-bad
+  $(if $(ECO),$(ECO_BAD),check-scan) equiv-rtl equiv-rtl-broken check-lockups-bad
 signoff: | build
-	$(MAKE) -j 2 layout-1.1 layout-$(GRADE_NAME)
-	$(MAKE) -j 2 -k signoff-1.1 signoff-$(GRADE_NAME)
+	$(MAKE) -j 2 layout-1.1 layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
+	$(MAKE) -j 2 -k signoff-1.1 signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME)
 
 signoff-1.0: | build
 	$(MAKE) signoff-level
@@ -545,6 +553,17 @@ layout-1.1: | build
 layout-$(GRADE_NAME): | build
 	$(MAKE) GRADE=$(GRADE_NAME) eco-source
 	$(MAKE) GRADE=$(GRADE_NAME) final gds
+
+# revision B starts from revision A's routed database, which must be release
+# 1.2's byte for byte
+REVISION_A_DEF_MD5 := 90ec078ccc84b624e247d4707c96f1fd
+layout-$(GRADE_NAME)-$(GRADE_ECO_NAME): layout-$(GRADE_NAME)
+	echo "$(REVISION_A_DEF_MD5)  build/$(BLOCK)-$(GRADE_NAME)/final.def" | md5sum -c
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) eco-source
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final gds
+
+signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME): layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) signoff-level
 
 signoff-level: | build
 	$(MAKE) final gds views

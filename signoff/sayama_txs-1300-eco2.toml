@@ -36,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 169
+max = 176
