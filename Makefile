@@ -53,7 +53,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
+.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad check-floorplan-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares picture-eco early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -122,14 +122,24 @@ $(eval $(call stage,8_route,flow/$(BLOCK)/detail_route.tcl,$(RESULTS)/7_shift.od
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/8_route.odb,$$(PNR_FAST_LIBS)))
 else
 $(RESULTS)/9_eco.sum: $(RESULTS)/1_synth.v
-$(eval $(call stage,9_eco,flow/$(BLOCK)/$(ECO).tcl,$(BASE_RESULTS)/final.odb,$(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_BASE_REPORTS)/clock_sinks.txt $(STAGE_SDC) $$(PNR_FAST_LIBS)))
+$(eval $(call stage,9_eco,flow/$(BLOCK)/$(ECO).tcl,$(BASE_RESULTS)/final.odb,$(wildcard flow/$(BLOCK)/$(ECO)_procs.tcl) $(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_BASE_REPORTS)/clock_sinks.txt $(STAGE_SDC) $$(PNR_FAST_LIBS)))
 ifeq ($(ECO_ROUTE),)
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_eco.odb,$$(PNR_FAST_LIBS)))
 else
 # a metal-only ECO routes its changed nets in a stage of its own, with every
 # other wire held
 $(eval $(call stage,9_route,$(ECO_ROUTE),$(RESULTS)/9_eco.odb,$(ECO_ROUTE_INPUTS)))
+ifeq ($(ECO_FIX),)
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_route.odb,$$(PNR_FAST_LIBS)))
+else
+# and passes of repair on the routed database, whose changed nets are routed
+# alone too
+ECO_FIX_LAST := 9_route
+$(foreach pass,$(ECO_FIX_PASSES),$(eval $(call stage,9_fix$(pass),$(ECO_FIX),$(RESULTS)/$(ECO_FIX_LAST).odb,flow/$(BLOCK)/$(ECO)_procs.tcl $(STAGE_SDC) $$(PNR_FAST_LIBS))) \
+  $(eval $(call stage,9_fix$(pass)_route,$(ECO_ROUTE),$(RESULTS)/9_fix$(pass).odb,$(ECO_ROUTE_INPUTS))) \
+  $(eval ECO_FIX_LAST := 9_fix$(pass)_route))
+$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/$(ECO_FIX_LAST).odb,$$(PNR_FAST_LIBS)))
+endif
 endif
 endif
 
@@ -447,8 +457,20 @@ eco-spares-bad: $(BASE_RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
 
 eco-route-bad: $(RESULTS)/9_route.odb | $(LOGS)
 	test -n "$(ECO_ROUTE)"
-	ECO_ROUTE=$(ECO_ROUTE) PNR_RUN="$(PNR_RUN)" STAGE=9_route STAGE_INPUT=$(RESULTS)/9_eco.odb \
+	ECO_ROUTE=$(ECO_ROUTE) PNR_RUN="$(PNR_RUN)" STAGE=9_route STAGE_INPUT=$(RESULTS)/9_eco.odb ECO_NETS=$(REPORTS)/9_route_nets.txt \
 	  python3 tests/cases/eco_route/bad_input.py > $(LOGS)/eco_route_bad.log 2>&1; status=$$?; cat $(LOGS)/eco_route_bad.log; exit $$status
+
+# a metal-only revision's floorplan check, with one scan enable that scan_en
+# high drives low: the check must fail on it alone
+check-floorplan-bad: $(RESULTS)/final.odb | $(LOGS)
+	rm -rf $(RESULTS)/floorplan_bad && mkdir -p $(RESULTS)/floorplan_bad
+	STAGE_INPUT=$(RESULTS)/final.odb BAD_OUTPUT=$(RESULTS)/floorplan_bad/bad.odb \
+	  $(PNR_RUN) tests/cases/floorplan/bad_enable.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	if RESULTS=$(RESULTS)/floorplan_bad CHECK_STAGE=bad $(PNR_RUN) scripts/check_floorplan.tcl >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a bad scan enable"; exit 1; fi
+	grep -E "^(bad input|FAIL)" $(LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL scan_flops .* 1 enables off scan_en" $(LOGS)/check_floorplan_bad.log
+	test "$$(grep -c '^FAIL' $(LOGS)/check_floorplan_bad.log)" -eq 1
 
 check-lockups-bad:
 	python3 scripts/check_lockups.py tests/cases/lockups/functional_load.v; test $$? -eq 1
@@ -483,6 +505,14 @@ picture-spares: $(RESULTS)/$(PICTURE_STAGE).odb
 	  $(OPENROAD_RUN) scripts/spares_picture.tcl > $(LOGS)/picture_spares.log 2>&1 || { tail $(LOGS)/picture_spares.log; exit 1; }
 	grep '^legend' $(LOGS)/picture_spares.log
 	@echo $(RESULTS)/$(BLOCK)_$(PICTURE_STAGE)_spares.png
+
+# the spares that a metal-only revision took and the wires of the nets it
+# changed, over its routed layout
+picture-eco: $(RESULTS)/final.odb
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS))/.runtime \
+	  $(OPENROAD_RUN) scripts/eco_picture.tcl > $(LOGS)/picture_eco.log 2>&1 || { tail $(LOGS)/picture_eco.log; exit 1; }
+	grep '^legend' $(LOGS)/picture_eco.log
+	@echo $(RESULTS)/$(BLOCK)_eco2.png
 
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def

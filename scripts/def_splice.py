@@ -216,6 +216,7 @@ def check(arguments):
     # too, since an edit that destroys a wire reaching V6 or above changes
     # them, and the start DEF no longer shows it.
     if arguments.base:
+        base_listed = set(read_nets(arguments.base_nets)) if arguments.base_nets else listed
         base = Def(arguments.base)
         if base.special_lines() != result.special_lines():
             faults.append("SPECIALNETS differ from the base")
@@ -227,10 +228,14 @@ def check(arguments):
                     faults.append(f"net {name} is gone, and with it wire on held layers")
                 continue
             new = result.entry(name)
-            if name not in listed and old != new:
+            if name not in base_listed and old != new:
                 differ.append(name)
             elif held_elements(old, vias) != held_elements(new, vias):
                 faults.append(f"net {name} has other wire on held layers than in the base")
+        for name in sorted(base_listed - listed):
+            if name in result.nets and not wiring(result.entry(name)) and \
+                    len(re.findall(r"\(\s*\S+\s+\S+\s*\)", connections(result.entry(name)).split("+")[0])) >= 2:
+                faults.append(f"net {name}, changed since the base, is unrouted")
         for name in differ[:10]:
             faults.append(f"net {name} differs from the base, though not listed")
         if len(differ) > 10:
@@ -273,6 +278,7 @@ def main():
     compare.add_argument("--result", required=True)
     compare.add_argument("--nets", required=True)
     compare.add_argument("--base", help="routed DEF before the edit")
+    compare.add_argument("--base-nets", help="all nets that the edits since the base changed (default: --nets)")
     compare.add_argument("--drc", action="append", required=True, help="router report, once each")
     compare.add_argument("--wiring", help="listing of check_wiring -verbose")
     arguments = parser.parse_args()

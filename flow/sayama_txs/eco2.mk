@@ -2,7 +2,10 @@
 # changed nets are routed alone on M2 to M6, every other wire held
 ECO_ROUTE := flow/sayama_txs/eco2_route.tcl
 ECO_ROUTE_INPUTS := scripts/def_splice.py
-export ECO_NETS = $(REPORTS)/eco2_nets.txt
+# after routing, the revision's nets that slew too much take repeaters from
+# the spares left, and the nets that this changes are routed alone again
+ECO_FIX := flow/sayama_txs/eco2_fix.tcl
+ECO_FIX_PASSES := 1 2 3
 
 # the stage's own bad starts, run with the sign-off
-ECO_BAD := eco-spares-bad eco-route-bad
+ECO_BAD := eco-spares-bad eco-route-bad check-floorplan-bad

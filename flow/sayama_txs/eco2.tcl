@@ -9,488 +9,7 @@ set touched [dict create]
 set used [dict create]
 set changes {}
 
-proc plain {name} {
-  return [string map {\\ {}} $name]
-}
-
-# the register whose name, without the suffix that synthesis gave it, is base
-proc find_register {base} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [plain [$inst getName]]
-    if {[string first "$base\$" $name] == 0 && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    fail "[llength $found] registers named $base"
-  }
-  return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    fail "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc centroid {insts} {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    lassign [center $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc touch {net} {
-  dict set ::touched [$net getName] $net
-}
-
-proc new_net {name} {
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-    fail "net $name exists"
-  }
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  touch $net
-  return $net
-}
-
-# connect a pin, with the spare's do-not-touch marks lifted for the change
-proc connect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    fail "[$inst getName] has no pin $pin"
-  }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    set held [$old isDoNotTouch]
-    $old setDoNotTouch 0
-    set inst_held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $old setDoNotTouch $held
-    $inst setDoNotTouch $inst_held
-    touch $old
-  }
-  set inst_held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm connect $net
-  $inst setDoNotTouch $inst_held
-  touch $net
-}
-
-# the loads of a net, and their move to another
-proc loads_of {net} {
-  foreach bterm [$net getBTerms] {
-    fail "[$net getName] drives the port [$bterm getName]"
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
-    }
-  }
-  return $loads
-}
-
-proc move_loads {loads to} {
-  foreach load $loads {
-    connect {*}$load $to
-  }
-}
-
-# spares
-# A spare is free while each input sits on its group's tie net, or a clock
-# pin on a clock net, and its output drives nothing. Each function is built
-# from the nearest free spare of a kind that can do it, within reach of the
-# logic it joins; a cell of the kind the function names is not required.
-# Flip-flops may lie further, since a spare whose clock net has wire on the
-# held layers cannot move to another leaf.
-set gate_reach_um 80
-set flop_reach_um 120
-set reach_um $gate_reach_um
-proc spare_kind {inst} {
-  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
-    return ""
-  }
-  return $kind
-}
-
-proc spare_free {inst} {
-  regexp {^spare_([0-9]+)_} [$inst getName] -> group
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-        return 0
-      }
-    } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-      continue
-    } elseif {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set spares {}
-foreach inst [$block getInsts] {
-  set kind [spare_kind $inst]
-  if {$kind ne "" && $kind ne "tie"} {
-    lappend spares [list $inst $kind]
-  }
-}
-if {![llength $spares]} {
-  fail "the database holds no spare cells"
-}
-puts "spares: [llength $spares] cells"
-
-# V6 and the layers above are held, so no net with wire there may change
-proc upper_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getTopLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getRoutingLevel] >= 7} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc take_spare {kinds place purpose {reach ""} {leaf_moves 1}} {
-  if {$reach eq ""} {
-    set reach $::reach_um
-  }
-  set best ""
-  foreach pair $::spares {
-    lassign $pair inst kind
-    if {$kind ni $kinds || [dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
-    if {$kind eq "sdfh" && $leaf_moves && [upper_wire [pin_net $inst CLK]]} continue
-    set d [distance [center $inst] $place]
-    if {$best eq "" || $d < $best_distance} {
-      set best $inst
-      set best_distance $d
-    }
-  }
-  if {$best eq ""} {
-    fail "no free spare of kind [join $kinds /] left for $purpose"
-  }
-  if {[um $best_distance] > $reach} {
-    fail [format "the nearest free spare of kind %s for %s lies %.1f um away, beyond %d um" \
-      [join $kinds /] $purpose [um $best_distance] $reach]
-  }
-  dict set ::used [$best getName] [list [spare_kind $best] $purpose]
-  lappend ::changes [format "%-16s %-6s %-28s %6.1f um" [$best getName] [spare_kind $best] $purpose [um $best_distance]]
-  return $best
-}
-
-proc nearest_free {kinds place} {
-  set best ""
-  foreach pair $::spares {
-    lassign $pair inst kind
-    if {$kind ni $kinds || [dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
-    set d [um [distance [center $inst] $place]]
-    if {$best eq "" || $d < $best} {
-      set best $d
-    }
-  }
-  return [expr {$best eq "" ? 1e9 : $best}]
-}
-
-# a gate's output goes onto a new net named after its purpose
-proc output_net {inst name} {
-  set net [new_net $name]
-  connect $inst Y $net
-  return $net
-}
-
-# repeaters: a spare buffer, or two inverting spares of one group
-proc repeater_sites {} {
-  set sites {}
-  foreach pair $::spares {
-    lassign $pair inst kind
-    if {[dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
-    if {$kind eq "buf"} {
-      lappend sites $inst
-    } elseif {$kind eq "inv"} {
-      regexp {^spare_([0-9]+)_} [$inst getName] -> group
-      set mates 0
-      foreach other {nand2 nor2 nor3 aoi22 oai22} {
-        set mate [[ord::get_db_block] findInst spare_${group}_$other]
-        if {$mate ne "NULL" && ![dict exists $::used [$mate getName]] && [spare_free $mate]} {
-          incr mates
-        }
-      }
-      if {$mates} {
-        lappend sites $inst
-      }
-    }
-  }
-  return $sites
-}
-
-proc make_repeater {net site name} {
-  if {[spare_kind $site] eq "buf"} {
-    set buffer [take_spare buf [center $site] $name]
-    connect $buffer A $net
-    return [output_net $buffer $name]
-  }
-  set first [make_inv $net [center $site] ${name}_n]
-  return [make_inv $first [center [driver_of $first]] $name]
-}
-
-# A net with many loads reaches them through a repeater at each cluster of
-# loads, and, beyond three clusters, a repeater at their centre ahead of
-# them, since a spare cell drives one unit.
-proc distribute {net name} {
-  set loads [loads_of $net]
-  if {[llength $loads] <= 4} return
-  set sites [repeater_sites]
-  set clusters [dict create]
-  foreach load $loads {
-    set place [center [lindex $load 0]]
-    set best ""
-    foreach site $sites {
-      set d [distance [center $site] $place]
-      if {$best eq "" || $d < $best_distance} {
-        set best $site
-        set best_distance $d
-      }
-    }
-    if {$best eq "" || [um $best_distance] > 30} {
-      dict lappend clusters "" $load
-    } else {
-      dict lappend clusters [$best getName] $load
-    }
-  }
-  set trunk $net
-  set named [lsearch -all -inline -not [dict keys $clusters] ""]
-  if {[llength $named] > 3} {
-    set root [centroid [lmap key $named {[ord::get_db_block] findInst $key}]]
-    set best ""
-    foreach site $sites {
-      if {[lsearch -exact $named [$site getName]] >= 0} continue
-      set d [distance [center $site] $root]
-      if {$best eq "" || $d < $best_distance} {
-        set best $site
-        set best_distance $d
-      }
-    }
-    if {$best ne ""} {
-      set trunk [make_repeater $net $best ${name}_root]
-    }
-  }
-  set index 0
-  dict for {key group} $clusters {
-    if {$key eq ""} {
-      if {$trunk ne $net} {
-        move_loads $group $trunk
-      }
-      continue
-    }
-    set site [[ord::get_db_block] findInst $key]
-    if {[llength $group] == 1 && [um [distance [center $site] [center [lindex $group 0 0]]]] < 5} {
-      move_loads $group $trunk
-      continue
-    }
-    move_loads $group [make_repeater $trunk $site ${name}_$index]
-    incr index
-  }
-  puts "eco clear: [$net getName] reaches [llength $loads] loads through $index repeaters[expr {$trunk ne $net ? { behind one at their centre} : {}}]"
-}
-
-# functions, each from the kinds that can make it
-proc make_nor2 {a b place name {kinds {nor2 nor3 aoi22 oai22}}} {
-  set inst [take_spare $kinds $place $name]
-  switch [spare_kind $inst] {
-    nor2 {set pins [list A $a B $b]}
-    nor3 {set pins [list A $a B $b C $a]}
-    aoi22 {set pins [list A1 $a A2 $a B1 $b B2 $b]}
-    oai22 {set pins [list A1 $a A2 $b B1 $a B2 $b]}
-  }
-  foreach {pin net} $pins {
-    connect $inst $pin $net
-  }
-  return [output_net $inst $name]
-}
-
-proc make_inv {a place name} {
-  set inst [take_spare {inv nand2 nor2 nor3 oai22 aoi22} $place $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      connect $inst [[$iterm getMTerm] getName] $a
-    }
-  }
-  return [output_net $inst $name]
-}
-
-proc make_nand2 {a b place name} {
-  set inst [take_spare {nand2 aoi22 oai22} $place $name]
-  switch [spare_kind $inst] {
-    nand2 {set pins [list A $a B $b]}
-    aoi22 {set pins [list A1 $a A2 $b B1 $a B2 $b]}
-    oai22 {set pins [list A1 $a A2 $a B1 $b B2 $b]}
-  }
-  foreach {pin net} $pins {
-    connect $inst $pin $net
-  }
-  return [output_net $inst $name]
-}
-
-proc make_and2 {a b place name} {
-  set and [nearest_free {and2 and4} $place]
-  set nand [nearest_free {nand2 oai22 aoi22} $place]
-  if {$and > $::reach_um || ($and > $nand + 10 && $nand <= $::reach_um)} {
-    set first [make_nand2 $a $b $place ${name}_n]
-    return [make_inv $first [center [driver_of $first]] $name]
-  }
-  set inst [take_spare {and2 and4} $place $name]
-  switch [spare_kind $inst] {
-    and2 {set pins [list A $a B $b]}
-    and4 {set pins [list A $a B $b C $a D $a]}
-  }
-  foreach {pin net} $pins {
-    connect $inst $pin $net
-  }
-  return [output_net $inst $name]
-}
-
-# a OR b, from an OR2 or from a NOR and an inverter, whichever lies nearer
-proc make_or2 {a b place name} {
-  set or2 [nearest_free or2 $place]
-  set nor [nearest_free {nor2 nor3} $place]
-  if {$or2 <= $nor} {
-    return [make_gate or2 [list A $a B $b] $place $name]
-  }
-  set first [make_nor2 $a $b $place ${name}_n]
-  return [make_inv $first [center [driver_of $first]] $name]
-}
-
-proc make_gate {kind pins place name} {
-  set inst [take_spare $kind $place $name]
-  foreach {pin net} $pins {
-    connect $inst $pin $net
-  }
-  return [output_net $inst $name]
-}
-
-# a spare flip-flop with its data and its domain; a flop of the core's early
-# branch keeps the leaf that the tree gave it, the others move to a leaf of
-# their domain
-proc make_flop {d domain place name} {
-  set inst [take_spare sdfh $place $name $::flop_reach_um [expr {$domain ne "clk_core other"}]]
-  if {$d ne ""} {
-    connect $inst D $d
-  }
-  if {$domain ne "clk_core other"} {
-    connect $inst CLK [nearest_leaf [lindex $domain 0] [center $inst]]
-  }
-  set net [new_net $name]
-  connect $inst QN $net
-  lappend ::new_flops [list $inst $name $domain]
-  return [list $inst $net]
-}
-set new_flops {}
-
-# nets of the base design
-# A signal of a register is taken from its QN net, or from a copy of it behind
-# buffers and inverters with the stated polarity, nearest to where it is used.
-proc copies_of {net} {
-  set found [list [list $net 1]]
-  set visit [list [list $net 1]]
-  while {[llength $visit]} {
-    lassign [lindex $visit 0] net inverted
-    set visit [lrange $visit 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        set next [list [pin_net [$iterm getInst] Y] $inverted]
-      } elseif {[regexp {^INV} $master]} {
-        set next [list [pin_net [$iterm getInst] Y] [expr {!$inverted}]]
-      } else {
-        continue
-      }
-      lappend found $next
-      lappend visit $next
-    }
-  }
-  return $found
-}
-
-set copies 0
-proc nearest_copy {register inverted place {make 0}} {
-  set best ""
-  foreach pair [copies_of [pin_net $register QN]] {
-    lassign $pair net polarity
-    if {$polarity != $inverted || [upper_wire $net]} continue
-    set driver [driver_of $net]
-    set d [distance [center $driver] $place]
-    if {$best eq "" || $d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
-  if {$best eq "" && $make} {
-    set name "eco2_[string map {. _ \\ {} [ _ ] {} \$ _} [lindex [split [plain [$register getName]] \$] 0]]_[incr ::copies]"
-    return [make_inv [nearest_copy $register [expr {!$inverted}] $place] $place $name]
-  }
-  if {$best eq ""} {
-    fail "no copy of [$register getName] with the polarity needed"
-  }
-  return $best
-}
-
-# an input port's net, or a buffered copy of it, nearest to a place
-proc nearest_copy_port {port place} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL"} {
-    fail "no port $port"
-  }
-  set best ""
-  foreach pair [copies_of [$bterm getNet]] {
-    lassign $pair net inverted
-    if {$inverted != 1 || [upper_wire $net]} continue
-    set driver [driver_of $net]
-    set here [expr {$driver eq "NULL" ? [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]] : [center $driver]}]
-    set d [distance $here $place]
-    if {$best eq "" || $d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
-  return $best
-}
+source $::env(FLOW_DIR)/eco2_procs.tcl
 
 # registers of the change
 set write_active [find_register u_axil.write_active]
@@ -511,6 +30,7 @@ set rdata0 [find_register "u_axil.axil_rdata\[0\]"]
 set rdata1 [find_register "u_axil.axil_rdata\[1\]"]
 set phase0 [find_register "u_clocking.phase_count\[0\]"]
 set reset_div2 [find_register u_clocking.rst_div2]
+set reset_core [find_register u_clocking.rst_core]
 set reset_div4 [find_register u_clocking.rst_div4]
 set reset_core_div4 [find_register u_clocking.rst_core_div4]
 set swap_pending [find_register u_sequencer.swap_pending]
@@ -520,6 +40,42 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend refused [find_register "u_estimator.refused_loads\[$bit\]"]
   lappend lost [find_register "u_sequencer.lost_total\[$bit\]"]
 }
+
+# scan_en taps
+# Each gate takes scan_en from the net of scan_en's tree that has a load
+# nearest to it, one gate a net, so that no net of the tree gains more than
+# one short branch. A net with wire on the held layers, or whose loads slew
+# more than 180 ps at the slow corner on revision A's extracted wires, is
+# passed over. The scan enable nets of lost_total, which lose their register,
+# count as any other. The wires are measured here, before any net changes.
+unset_case_analysis [get_ports scan_en]
+set spef [stage_path $::env(STAGE)_base spef]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+file delete $spef
+set scan_leaves {}
+foreach pair [copies_of [[$block findBTerm scan_en] getNet]] {
+  lassign $pair net polarity
+  if {$polarity != 1 || [upper_wire $net]} continue
+  set places {}
+  set worst 0
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+    lappend places [center $inst]
+    set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  if {$enables && $worst <= 180} {
+    lappend scan_leaves [list $net $places $worst]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco scan_en: [llength $scan_leaves] nets of its tree can take a tap"
 
 # clock leaves
 # A divided register joins the nearest leaf of clk_div2 registers with
@@ -605,6 +161,25 @@ set write_lost [make_inv [make_nand2 $write_counter [lindex $index_n 0] $slave_p
 set write_refused [make_inv $write_refused_n $slave_place eco2_write_refused]
 lassign [make_flop $write_refused clk_div2 $slave_place eco2_refused_held_n] refused_held refused_held_n
 set refused_clear_n [make_and2 $write_refused_n $refused_held_n $slave_place eco2_refused_clear_n]
+
+# ID
+# Bit 0 of the ID read becomes 0 and bit 1 becomes 1: both data inputs take
+# the term of a mapped read of index 0 in the cycle before its response,
+# outside the div2 reset, which clears the read data.
+set read_place [centroid [concat $read_pending $read_mapped $read_index]]
+set index_zero [make_gate and4 [list A [pin_net [lindex $read_index 0] QN] B [pin_net [lindex $read_index 1] QN] \
+  C [pin_net [lindex $read_index 2] QN] D [pin_net [lindex $read_index 3] QN]] $read_place eco2_read_index_zero]
+set read_live [make_gate nor3 [list A [pin_net $read_pending QN] B [pin_net $read_mapped QN] \
+  C [nearest_copy $reset_div2 0 $read_place 1]] $read_place eco2_read_live]
+# The term is made by the read registers and goes to the data registers
+# alone, which take it and its complement.
+set read_id [make_and2 $index_zero $read_live [center [driver_of $index_zero]] eco2_read_id]
+set data_place [centroid [list $rdata0 $rdata1]]
+set read_id_n [make_inv $read_id $data_place eco2_read_other]
+set data0 [pin_net $rdata0 D]
+connect $rdata0 D [make_and2 $data0 $read_id_n [center $rdata0] eco2_rdata0_next]
+set data1 [pin_net $rdata1 D]
+connect $rdata1 D [make_or2 $data1 $read_id [center $rdata1] eco2_rdata1_next]
 
 # registers of the LOST_CELLS clear
 # The crossing register sits on a leaf of the core crossing branch and holds
@@ -866,19 +441,20 @@ proc chain_cells {net chain} {
 }
 
 # value_n: "" for 0, else the complement of the value to load
-proc load_through_scan {register enable value_n name} {
-  set scan_enable [pin_net $register SE]
-  if {![from_scan_enable $scan_enable]} {
+proc load_through_scan {register enable scan_enable value_n name} {
+  if {![from_scan_enable [pin_net $register SE]]} {
     fail "[$register getName] takes its scan enable from another source than scan_en"
   }
+  # The chain's gate sits by the register, so that the chain's net, which may
+  # carry a tight functional path, gains little wire; the value's gate sits by
+  # the value's driver. Both are wired to the placeholder for scan_en, which a
+  # tap of scan_en's tree replaces below.
   set chain [pin_net $register SI]
   set place [center $register]
   if {$value_n eq ""} {
     set input [make_and2 $chain $scan_enable $place ${name}_scan]
   } else {
     set shift [make_nand2 $scan_enable $chain $place ${name}_shift]
-    # the value's gate sits by the value's driver, so that a tapped functional
-    # net gains little wire
     set load [make_or2 $scan_enable $value_n [center [driver_of $value_n]] ${name}_load]
     set input [make_nand2 $shift $load [center [driver_of $shift]] ${name}_scan]
   }
@@ -887,8 +463,11 @@ proc load_through_scan {register enable value_n name} {
   connect $register SE $enable
 }
 
-set scan_enable_n [make_inv [pin_net [lindex $lost 0] SE] $slave_place eco2_scan_enable_n]
+set scan_enable_n [make_inv [pin_net [lindex $lost 0] SE] [center $lost_core] eco2_scan_enable_n]
 set lost_enable [make_nand2 $scan_enable_n $lost_clear_n [center $lost_core] eco2_lost_enable]
+# The scan input gates are first wired to a placeholder for scan_en, and each
+# then takes scan_en from a net of its tree once the gate's spare is known.
+set scan_enable [odb::dbNet_create $block placeholder_scan_enable]
 
 # A gate on a scan input takes the chain's net from the register before it,
 # which may also carry a tight functional path, so the bits whose chain
@@ -912,8 +491,48 @@ foreach pair [lsort -real -index 1 $order] {
   if {$bit < 4} {
     set value_n [pin_net [find_register "u_sequencer.lost_burst\[$bit\]"] QN]
   }
-  load_through_scan [lindex $lost $bit] $lost_enable $value_n eco2_lost_$bit
+  load_through_scan [lindex $lost $bit] $lost_enable $scan_enable $value_n eco2_lost_$bit
 }
+
+# scan_en taps
+# Each gate on a scan input takes scan_en from the net of scan_en's tree that
+# has a load nearest to it (measured above), one gate a net.
+set tap_loads [dict create]
+foreach iterm [$scan_enable getITerms] {
+  dict lappend tap_loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+set tapped [dict create]
+dict for {name pins} $tap_loads {
+  set inst [$block findInst $name]
+  set place [center $inst]
+  set best ""
+  foreach leaf $scan_leaves {
+    lassign $leaf net places worst
+    if {[dict exists $tapped [$net getName]]} continue
+    foreach load $places {
+      set d [distance $load $place]
+      if {$best eq "" || $d < $best_distance} {
+        set best $leaf
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no net of scan_en's tree left to tap for $name"
+  }
+  lassign $best net places worst
+  dict set tapped [$net getName] 1
+  foreach pin $pins {
+    connect $inst $pin $net
+  }
+  puts [format "eco scan_en: %s takes %s, a load %.1f um away, %.1f ps in revision A" $name [$net getName] \
+    [um $best_distance] $worst]
+}
+if {[llength [$scan_enable getITerms]]} {
+  fail "the placeholder for scan_en still has loads"
+}
+dict unset touched [$scan_enable getName]
+odb::dbNet_destroy $scan_enable
 
 # data of the two registers of the LOST_CELLS clear
 set place [center $lost_hold_core]
@@ -922,24 +541,6 @@ set hold_next [make_gate aoi22 [list A1 $write_lost A2 [nearest_copy $phase0 1 $
 connect $lost_hold_core D $hold_next
 set place [center $lost_core]
 connect $lost_core D [make_and2 $lost_hold [nearest_copy $phase0 1 $place 1] $place eco2_lost_take]
-
-# ID
-# Bit 0 of the ID read becomes 0 and bit 1 becomes 1: both data inputs take
-# the term of a mapped read of index 0 in the cycle before its response,
-# outside the div2 reset, which clears the read data.
-set read_place [centroid [concat $read_pending $read_mapped $read_index]]
-set index_zero [make_gate and4 [list A [pin_net [lindex $read_index 0] QN] B [pin_net [lindex $read_index 1] QN] \
-  C [pin_net [lindex $read_index 2] QN] D [pin_net [lindex $read_index 3] QN]] $read_place eco2_read_index_zero]
-set read_live [make_gate nor3 [list A [pin_net $read_pending QN] B [pin_net $read_mapped QN] \
-  C [nearest_copy $reset_div2 0 $read_place 1]] $read_place eco2_read_live]
-set data_place [centroid [list $rdata0 $rdata1]]
-set read_id [make_and2 $index_zero $read_live $data_place eco2_read_id]
-set read_id_n [make_nand2 $index_zero $read_live $data_place eco2_read_id_n]
-set data0 [pin_net $rdata0 D]
-connect $rdata0 D [make_and2 $data0 $read_id_n [center $rdata0] eco2_rdata0_next]
-set data1 [pin_net $rdata1 D]
-connect $rdata1 D [make_or2 $data1 $read_id [center $rdata1] eco2_rdata1_next]
-
 
 # scan
 # Each new register goes into a chain in front of the nearest register of its
@@ -979,6 +580,7 @@ proc scan_successor {net} {
 }
 
 
+
 # A register's domain is its clock and, for clk_core, its branch.
 set sink_domain [dict create]
 set sinks [open $::env(ECO_BASE_REPORTS)/clock_sinks.txt]
@@ -1001,7 +603,7 @@ foreach pair $new_flops {
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || [spare_kind $inst] ne ""} continue
     if {[lsearch -exact $stitched [$inst getName]] >= 0} continue
-    if {[domain_of $inst] ne $domain} continue
+    if {[domain_of $inst] ne $domain || ![from_scan_enable [pin_net $inst SE]]} continue
     set d [distance [center $inst] $place]
     if {$best ne "" && $d >= $best_distance} continue
     set before [scan_predecessor [pin_net $inst SI]]
@@ -1032,85 +634,9 @@ distribute $lost_enable eco2_lost_enable
 distribute $refused_clear_n eco2_refused_clear_n
 
 # slew
-# A net that the revision drives or loads anew may be long for a spare cell or
-# for the register that drives it. Each such net whose slowest load slews
-# more than the target at the placement's estimate takes the free spare
-# buffer nearest its driver, which then drives the loads more than 10 um from
-# the driver. The estimate reads about 50 ps under the routed figure at SS,
-# hence a target of 120 ps against the limit of 200 ps.
-set slew_target_ps 120
-set repeaters 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set repaired 0
-  foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* $name]} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
-    set worst 0
-    set far {}
-    foreach load [loads_of $net] {
-      lassign $load inst pin
-      set slew [get_property [get_pins "[$inst getName]/$pin"] slew_max]
-      set worst [expr {max($worst, $slew)}]
-      if {[um [distance [center $inst] [center $driver]]] > 10} {
-        lappend far $load
-      }
-    }
-    if {$worst <= $slew_target_ps || ![llength $far]} continue
-    # the repeater that splits the longest reach best: a spare buffer, or two
-    # inverting spares of one group
-    set span 0
-    foreach load $far {
-      set span [expr {max($span, [distance [center [lindex $load 0]] [center $driver]])}]
-    }
-    set best ""
-    foreach pair $::spares {
-      lassign $pair inst kind
-      if {$kind ni {buf inv nand2 nor2 nor3 aoi22 oai22} || [dict exists $::used [$inst getName]] || ![spare_free $inst]} continue
-      if {$kind ne "buf"} {
-        regexp {^spare_([0-9]+)_} [$inst getName] -> group
-        set mates 0
-        foreach other {inv nand2 nor2 nor3 aoi22 oai22} {
-          set mate [$block findInst spare_${group}_$other]
-          if {$mate ne "NULL" && ![dict exists $::used [$mate getName]] && [spare_free $mate]} {
-            incr mates
-          }
-        }
-        if {$mates < 2} continue
-      }
-      set reach [distance [center $inst] [center $driver]]
-      foreach load $far {
-        set reach [expr {max($reach, [distance [center $inst] [center [lindex $load 0]]])}]
-      }
-      # a buffer is taken before an inverter pair at the same reach
-      set cost [expr {$reach + ($kind eq "buf" ? 0 : [dbu 2])}]
-      if {$reach < 0.8 * $span && ($best eq "" || $cost < $best_cost)} {
-        set best $inst
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      puts [format "eco slew: %s keeps %.1f ps, no free spare shortens its reach" $name $worst]
-      continue
-    }
-    incr ::repeaters
-    set repeated "eco2_repeat_$::repeaters"
-    if {[spare_kind $best] eq "buf"} {
-      set buffer [take_spare buf [center $best] $repeated]
-      connect $buffer A $net
-      set out [output_net $buffer $repeated]
-    } else {
-      set first [make_inv $net [center $best] ${repeated}_n]
-      set out [make_inv $first [center [driver_of $first]] $repeated]
-    }
-    move_loads $far $out
-    puts [format "eco slew: %s had %.1f ps, a repeater now drives %d loads" $name $worst [llength $far]]
-    incr repaired
-  }
-  if {!$repaired} break
-}
+# The placement's estimate misses the detours of nets routed among held
+# wires, so slew is repaired after routing, on the extracted wires, by the
+# stage that follows (eco2_fix.tcl).
 
 # hold
 # An input of a new register whose data arrives too early at the fast corner
@@ -1197,11 +723,14 @@ foreach net [dict values $touched] {
     fail "[$net getName] changes and has wire on V6 or above"
   }
 }
-set nets [open [report_file eco2_nets.txt] w]
-foreach name [lsort [dict keys $touched]] {
-  puts $nets $name
+# the nets routed next, and all the revision's nets so far
+foreach list {9_route_nets.txt eco2_nets.txt} {
+  set nets [open [report_file $list] w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $nets $name
+  }
+  close $nets
 }
-close $nets
 
 # timing of the new paths before routing
 foreach check {max min} {

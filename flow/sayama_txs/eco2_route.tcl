@@ -16,16 +16,38 @@ if {[info exists ::env(ECO_BASE_DEF)]} {
 } else {
   set base_def "[file dirname $::env(ECO_BASE_REPORTS)]/final.def"
 }
-foreach path [list $edit_def $base_def $::env(ECO_NETS)] {
+# the nets that this stage routes, the list of the stage before it, and all
+# the nets that the revision changed, against which the base is compared
+if {[info exists ::env(ECO_NETS)]} {
+  set route_list $::env(ECO_NETS)
+} else {
+  set route_list [report_file $::env(STAGE)_nets.txt]
+}
+if {[info exists ::env(ECO_BASE_NETS)]} {
+  set base_list $::env(ECO_BASE_NETS)
+} else {
+  set base_list [report_file eco2_nets.txt]
+}
+foreach path [list $edit_def $base_def $route_list $base_list] {
   if {![file exists $path]} {
     fail "no $path"
   }
 }
 file delete -force $routed_def $spliced_def $drc_report $check_report $wiring_report
 
-set file [open $::env(ECO_NETS)]
+set file [open $route_list]
 set names [lsort -unique [split [string trim [read $file]] \n]]
 close $file
+if {![llength $names]} {
+  # nothing changed in the stage before: the database passes as it is
+  read_db $::env(STAGE_INPUT)
+  save_stage
+  foreach path [list $drc_report $check_report $wiring_report] {
+    close [open $path w]
+  }
+  puts "no nets to route"
+  exit 0
+}
 
 # A DEF carries no dont_touch, so the marks of the edited database are kept
 # and set again on the design read from the spliced DEF.
@@ -95,7 +117,7 @@ if {$violations} {
 write_def $routed_def
 
 # splice
-exec python3 scripts/def_splice.py splice --edit $edit_def --routed $routed_def --nets $::env(ECO_NETS) \
+exec python3 scripts/def_splice.py splice --edit $edit_def --routed $routed_def --nets $route_list \
   --output $spliced_def >@ stdout
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $spliced_def
@@ -113,7 +135,7 @@ save_stage
 tee -file $wiring_report -quiet {check_wiring -verbose}
 detailed_route -check_only -output_drc $check_report
 if {[catch {exec python3 scripts/def_splice.py check --start $edit_def --result [stage_path $::env(STAGE) def] \
-    --base $base_def --nets $::env(ECO_NETS) --drc $drc_report --drc $check_report \
+    --base $base_def --nets $route_list --base-nets $base_list --drc $drc_report --drc $check_report \
     --wiring $wiring_report >@ stdout}]} {
   fail "the routed ECO differs from its start beyond the listed nets, or is not clean"
 }

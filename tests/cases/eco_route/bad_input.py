@@ -36,7 +36,7 @@ short_list = os.path.join(work, "nets.txt")
 with open(short_list, "w") as out:
     out.write("\n".join(names[1:]) + "\n")
 environment = dict(os.environ, RESULTS=work, REPORTS=os.path.join(work, "reports"), STAGE=stage,
-                   ECO_NETS=short_list, ECO_BASE_DEF=base_def)
+                   ECO_NETS=short_list, ECO_BASE_NETS=short_list, ECO_BASE_DEF=base_def)
 log = os.path.join(work, "unlisted.log")
 with open(log, "w") as out:
     code = subprocess.call(f"{os.environ['PNR_RUN']} {os.environ['ECO_ROUTE']}", shell=True, env=environment,
