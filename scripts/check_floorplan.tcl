@@ -38,7 +38,12 @@ if {$::env(CORE_SITES) eq ""} {
     [format "%.3f placed (floorplan sized for %.2f)" $utilization $target]
 } else {
   # a grade in a kept outline: the starting utilization is held to a limit
-  set outline [open $::env(REPORTS)/floorplan_outline.rpt]
+  # a revision on a routed database keeps its base's floorplan and report
+  set outline_report $::env(REPORTS)/floorplan_outline.rpt
+  if {![file exists $outline_report] && [info exists ::env(ECO_BASE_REPORTS)]} {
+    set outline_report $::env(ECO_BASE_REPORTS)/floorplan_outline.rpt
+  }
+  set outline [open $outline_report]
   set start [lindex [regexp -inline -line {^utilization ([0-9.]+)$} [read $outline]] 1]
   close $outline
   if {$start eq ""} {
@@ -207,7 +212,8 @@ set share [expr {double($band_width) / [$die dx]}]
 verdict m7_reserved [expr {$share >= 1.0 / 3 - 0.001 && $partial == 0}] [format "%.3f of M7 in full-height bands" $share]
 verdict routing_layers [expr {$::env(MIN_LAYER) eq "M2" && $::env(MAX_LAYER) eq "M7"}] "signals on $::env(MIN_LAYER)-$::env(MAX_LAYER)"
 
-# scan flops, with SE on scan_en through its buffer tree
+# scan flops, with SE on scan_en through its buffer tree, or high whenever
+# scan_en is
 proc buffered_root {net} {
   set inversions 0
   for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
@@ -230,6 +236,53 @@ proc buffered_root {net} {
   }
   return [expr {$inversions % 2 ? "NULL" : $net}]
 }
+# In a metal-only revision an enable may come from spare gates: it passes
+# when scan_en high drives it high, through buffers, inverters and the spare
+# gates' functions (1, 0 or x for a value that scan_en does not decide).
+proc shift_value {net {depth 0}} {
+  set inversions 0
+  for {set level 0} {$level < 32} {incr level} {
+    if {$net eq $::enable} {
+      return [expr {$inversions % 2 ? 0 : 1}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth > 8} {
+      return x
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^INV} $master]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![string match spare_* [$inst getName]]} {
+      return x
+    }
+    set inputs [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set inputs [[$iterm getMTerm] getName] [shift_value [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+    set values [dict values $inputs]
+    switch -regexp -- $master {
+      {^AND} { set y [expr {"0" in $values ? 0 : ("x" in $values ? "x" : 1)}] }
+      {^NAND} { set y [expr {"0" in $values ? 1 : ("x" in $values ? "x" : 0)}] }
+      {^OR} { set y [expr {"1" in $values ? 1 : ("x" in $values ? "x" : 0)}] }
+      {^NOR} { set y [expr {"1" in $values ? 0 : ("x" in $values ? "x" : 1)}] }
+      default { set y x }
+    }
+    if {$y eq "x"} {
+      return x
+    }
+    return [expr {$inversions % 2 ? !$y : $y}]
+  }
+  return x
+}
+
 set roots [dict create]
 set scan_flops 0
 set spare_flops 0
@@ -246,7 +299,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $roots $net]} {
       dict set roots $net [buffered_root $net]
     }
-    if {[dict get $roots $net] ne $enable} {
+    if {[dict get $roots $net] ne $enable && [shift_value $net] ne "1"} {
       incr enable_faults
     }
   } elseif {[regexp {^DFF(HQN|HQ|LQN|LQ)x} $name]} {

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """List which windows of the die the sign-off DRC runs checked.
 
-usage: drc_windows.py RUN_DIR...
+usage: drc_windows.py [--touched SQUARES] RUN_DIR...
 
 Each RUN_DIR is the output folder of one drc run; its drc/windowN.gds files
 hold the shapes near each checked window. The die is cut into the same grid
 of about 10 um squares as the deck's draw (columns and lines of
 ceil(size / 10 um)), and each window file is assigned to the square that holds
 most of its small shapes. Prints each run's windows, the new ones and the
-running count of distinct windows, then the squares never checked. A folder
-with no window files fails.
+running count of distinct windows, then the squares never checked. With
+--touched, a file of "column line" rows (eco_squares.py writes one), it also
+counts those squares checked and lists the others. A folder with no window
+files fails.
 """
 
 import collections
@@ -48,11 +50,20 @@ def square_of(path):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    touched = None
+    if arguments[:1] == ["--touched"]:
+        if len(arguments) < 2:
+            sys.exit(__doc__)
+        touched = set(tuple(int(v) for v in line.split()) for line in open(arguments[1]) if line.strip())
+        if not touched:
+            sys.exit(f"FAIL {arguments[1]}: no squares")
+        arguments = arguments[2:]
+    if not arguments:
         sys.exit(__doc__)
     seen = set()
     grid = None
-    for folder in sys.argv[1:]:
+    for folder in arguments:
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
             sys.exit(f"FAIL {folder}: no window files")
@@ -71,6 +82,11 @@ def main():
     print(f"checked {len(seen)} of {grid[0] * grid[1]} windows; {len(missing)} never checked")
     for column, line in missing:
         print(f"  unchecked column {column} line {line}")
+    if touched is not None:
+        left = sorted(touched - seen)
+        print(f"touched squares: {len(touched) - len(left)} of {len(touched)} checked; {len(left)} never checked")
+        for column, line in left:
+            print(f"  touched and unchecked column {column} line {line}")
 
 
 if __name__ == "__main__":
