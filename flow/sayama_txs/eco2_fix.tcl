@@ -69,6 +69,26 @@ foreach line $changes {
 }
 puts $report ""
 puts $report "nets whose pins changed: [dict size $touched]"
+# the spares of the whole revision so far: a spare is in use once it is off
+# its tie
+puts $report ""
+puts $report "spares of the revision so far"
+puts $report [format "%-6s %5s %5s" kind used left]
+set kinds [dict create]
+foreach pair $spares {
+  lassign $pair inst kind
+  dict incr kinds $kind 0
+  if {![spare_free $inst]} {
+    dict incr kinds $kind
+  }
+}
+set total_used 0
+foreach kind [lsort [dict keys $kinds]] {
+  set all [llength [lsearch -all -index 1 $spares $kind]]
+  puts $report [format "%-6s %5d %5d" $kind [dict get $kinds $kind] [expr {$all - [dict get $kinds $kind]}]]
+  incr total_used [dict get $kinds $kind]
+}
+puts $report [format "%-6s %5d %5d" all $total_used [expr {[llength $spares] - $total_used}]]
 close $report
 puts "eco2 fix: [dict size $used] spares used, [dict size $touched] nets changed"
 
