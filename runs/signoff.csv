@@ -29,6 +29,21 @@ sayama_txs-1300,setup_slack_ns,0.021239
 sayama_txs-1300,synth_cells,66944
 sayama_txs-1300,timed_endpoints,36410
 sayama_txs-1300,wire_length_um,654782
+sayama_txs-1300-eco2,bench_block_gbps,665.627
+sayama_txs-1300-eco2,bench_plane_gbps,83.203
+sayama_txs-1300-eco2,cell_area_um2,11695.7
+sayama_txs-1300-eco2,core_area_um2,27465.2
+sayama_txs-1300-eco2,die_area_um2,28924.6
+sayama_txs-1300-eco2,excepted_endpoints,2080
+sayama_txs-1300-eco2,exceptions,10
+sayama_txs-1300-eco2,hold_slack_ns,0.012532
+sayama_txs-1300-eco2,max_delays_ns,10.7692
+sayama_txs-1300-eco2,period_ns,0.7692
+sayama_txs-1300-eco2,power_mw,128.838
+sayama_txs-1300-eco2,setup_slack_ns,0.020346
+sayama_txs-1300-eco2,synth_cells,67702
+sayama_txs-1300-eco2,timed_endpoints,36426
+sayama_txs-1300-eco2,wire_length_um,658172
 sayama_txs-eco1,bench_block_gbps,614.425
 sayama_txs-eco1,bench_plane_gbps,76.803
 sayama_txs-eco1,cell_area_um2,11460.7
