@@ -543,6 +543,7 @@ ci-grade: | build
 	$(MAKE) GRADE=$(GRADE_NAME) final
 	$(MAKE) GRADE=$(GRADE_NAME) route-gate equiv-rtl check-floorplan slvt early
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final route-gate equiv-rtl eco-spares-bad
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) check-floorplan check-floorplan-bad CHECK_STAGE=final
 
 # the whole sign-off: the block rebuilt to GDS, the sign-off command on it,
 # and the project's own checks of what the command does not measure; every
