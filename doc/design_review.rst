@@ -7,7 +7,8 @@ show. R1 to R13 came from that review, R14 to R17 from a second reading of
 the plan. R18 is a defect of release 1.0, and R19 and R20 came from the same
 kind of review of its change, ECO 1. G1 to G4 came from a review of the
 1.3 GHz grade against the budgets, and G5 and G6 were found while laying the
-grade out. Each row names the test or run that covers it; a row whose test
+grade out. E1 and E2 came from a review of the plan of ECO 2, revision B of
+the grade, and E3 to E6 were found while making it. Each row names the test or run that covers it; a row whose test
 has not passed yet says so under Status.
 
 .. list-table::
@@ -257,6 +258,85 @@ has not passed yet says so under Status.
        the real arrivals by the gate and the sign-off command, and they
        meet; the skew target is not met at these macro pins.
      - listed only; no check holds the macros to the crossing target
+   * - E1
+     - ``LOST_CELLS`` reads 5 under traffic and a write to it is accepted at
+       the clk_div2 edge where the div2 reset takes hold, after which each
+       plane with a cell in flight loses one cell a core cycle. A clear that
+       must read 0 would drop those cells or clear with the div2 reset, and
+       an event at the clearing edge was to count 1 though up to eight planes
+       lose a cell there.
+     - high
+     - The abandoned write clears at its stated edge (T + 2 after the edge
+       where its response would have been valid), and the counter takes the
+       cells counted at the clearing edge with their own number.
+     - lost run of the revision's testbench patch: writes aimed at the hold
+       edge and 2, 4 and 6 cycles before it clear at the edge where 8 cells
+       (one a plane) are counted and read 25 with every cell counted after
+       the clear; the run fails on a copy of the RTL that loads 1 there
+   * - E2
+     - The clear into ``lost_total`` (early core branch, about 366 to 379 ps)
+       from the clk_div2 slave (about 450 ps) is a crossing 70 to 90 ps wide,
+       over the 60 ps target.
+     - medium
+     - The clear is taken into clk_core by a spare flip-flop on a leaf of the
+       core crossing branch, which the clock report lists as a crossing
+       register.
+     - clock report of the revision's layout at every corner and mode
+       (crossing skew at most 45.0 ps), routed-layout gate and the sign-off
+       command's slack check
+   * - E3
+     - 69 of the grade's 368 clock leaves have wire on M7, held in the
+       revision, among them the leaves of most spare flip-flops near the
+       slave and the counters; a spare flip-flop moved off such a leaf, or a
+       sink added to it, changes M7. The only such spare near the slave with
+       a clean leaf serves the REFUSED_LOADS hold register.
+     - medium
+     - The stage takes only spare flip-flops and leaves without wire on the
+       held layers where a leaf changes, and fails on any changed net with
+       such wire. The LOST_CELLS clear crosses through two core registers
+       (one keeps its leaf) instead of a clk_div2 register far from a clean
+       clk_div2 leaf, which moved the clk_div2 window to 479.4 ps.
+     - the stage's check, the routing check (no shape on V6 and above
+       changed) and the frozen check of the sign-off command
+   * - E4
+     - A gate on a counter's scan input or reset net loads a net of the base
+       design, and the spares beside ``lost_total`` run out, so that most
+       scan input gates lie 25 to 65 um from their registers. Spare cells of
+       one drive unit at that distance, and gates that took scan_en from
+       their register's scan enable net (up to seven far loads on one net of
+       scan_en's tree), put 37 pins over the 200 ps slew limit at SS (worst
+       233 ps) in a sign-off run; one trunk of scan_en for all gates took
+       eleven repeaters and still reached 812 ps.
+     - medium
+     - REFUSED_LOADS clears through its reset nets (few gates); the scan
+       input gates take the nearest spares in the order of the previous
+       register's slack, and each takes scan_en from the net of scan_en's
+       tree with a load nearest to it, one gate a net, among the nets under
+       180 ps in revision A. Slew is repaired after routing on the extracted
+       wires, in three passes with a target of 185 ps: a repeater from a
+       spare buffer or an inverter pair takes the far loads of a net that a
+       spare drives, or the revision's loads of a base net.
+     - routed-layout gate and the sign-off command's electrical check on the
+       revision's layout (0 pins over, worst 182.8 ps at SS)
+   * - E5
+     - The slave takes one access at a time, so a read that follows the write
+       has its response formed at least eight core cycles after T; no read
+       can be formed at or before a clearing edge, and the rule for such a
+       read cannot be tested.
+     - low
+     - The interface text states only the rule for reads that follow the
+       write.
+     - refusals and lost runs of the revision's testbench patch (every read
+       after a clear)
+   * - E6
+     - Some reset cases of the clears cannot be seen at the ports: the core
+       reset not abandoning a clear (the counter reads 0 either way), and a
+       LOST_CELLS clear landing as the core reset ends (the ready outputs stay
+       low until the div2 domain leaves that reset).
+     - low
+     - None; the text states the behaviour, and the equivalence proof holds
+       the gates to the RTL.
+     - listed only; the routed netlist's equivalence with the patched RTL
 
 
 Status

@@ -171,7 +171,30 @@ record of each run is beside this table.
      - 0
      - not kept (clk_div2 insertion 456.1 ps, over its band)
 
+   * - `eco2-s8a`_ (revision B of the grade)
+     - working tree after e055d15
+     - ECO stage, routed, extracted
+     - +21.2 / not read / not read
+     - 0
+     - met (+12.8 ps)
+     - not kept
+     - 0
+     - revision A's cells; 37 pins over the slew
+       limit
+
+   * - `eco2-s8b`_ (revision B of the grade)
+     - 8991f94, 4d8c72e
+     - ECO stage, routed, extracted, GDS
+     - +20.3 / +112.4 / +96.5
+     - 0
+     - met (+12.5 ps at worst, functional mode at FF)
+     - not kept
+     - 0
+     - 19,561 (cells and macros, the sign-off figure; revision A's cells)
+
 .. _eco1-e: eco_1.rst
+.. _eco2-s8a: eco_2.rst
+.. _eco2-s8b: eco_2.rst
 .. _trial-1300: trial_1300.rst
 .. _route-1300: route_1300.rst
 .. _trial-place: trial_place.rst
@@ -214,7 +237,8 @@ Whole runs of the sign-off command. ``signoff.csv`` beside this table is
 written by the command itself (``signoff run ... --record``): its
 ``sayama_txs`` rows from run signoff-4 (release 1.0), its
 ``sayama_txs-eco1`` rows from run signoff-5 (release 1.1) and its
-``sayama_txs-1300`` rows from run signoff-1300f (the 1.3 GHz grade), and
+``sayama_txs-1300`` rows from run signoff-1300f (the 1.3 GHz grade), its
+``sayama_txs-1300-eco2`` rows from run signoff-1300-eco2a (revision B), and
 later whole runs of each configuration are held to them.
 
 .. list-table::
@@ -294,6 +318,29 @@ later whole runs of each configuration are held to them.
      - SIGNOFF PASS for both, 30 passed each, records 17 of 17; every own
        check of both passed
      - none
+   * - eco2-s8a (``--only slack,electrical``)
+     - eco2-s8a, working tree after e055d15
+     - slack 42 of 42
+     - electrical (37 pins over 200 ps at SS, worst 233.2 ps)
+   * - eco2-s8b (``--only slack,electrical,frozen``)
+     - eco2-s8b, 8991f94
+     - slack 42 of 42, electrical 13 of 13, frozen 13 of 13
+     - none
+   * - signoff-1300-eco2a (revision B, ``make signoff-level`` with
+       ``--record``)
+     - eco2-s8b, 4d8c72e
+     - SIGNOFF FAIL, 28 passed; revision B's record written; every own
+       check passed
+     - equiv (one CRC register undecided; listed since as a 'tool:' row)
+   * - eco2-drc-seed0 to 9 (``--only drc --seed N``)
+     - eco2-s8b, 4d8c72e
+     - drc 3 of 3 in each; 227 of 304 windows, 80 of the 100 that the
+       revision touches
+     - none
+   * - eco2-equiv-a, eco2-equiv-b (``--only equiv``)
+     - eco2-s8b, 4d8c72e
+     - the same undecided register; with the pending row, equiv open
+     - equiv (a)
 
 .. _signoff-1: signoff_1.rst
 .. _signoff-2: signoff_2.rst
