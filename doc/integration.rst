@@ -510,6 +510,134 @@ spare flip-flops are clocked by clk_core on the tree and are on no scan
 chain.
 
 
+Revision B of the 1.3 GHz grade
+-------------------------------
+
+Revision B of the grade (``sayama_txs-1300-eco2``) differs from revision A
+only in metal and vias up to V5. It has the same cells in the same places,
+the same pins, the same LEF and the same reserved M7 bands, so the top sees
+no change at the block's edge and places either revision at the same site.
+``make GRADE=1300 ECO=eco2 views`` writes its views into
+``build/views-1300-eco2`` with the same file names, and ``make GRADE=1300
+ECO=eco2 gds`` its GDS.
+
+Software sees two changes, which the interface document of revision B
+states: a write to ``REFUSED_LOADS`` or ``LOST_CELLS`` clears that counter
+(see Counter clears there), and ``ID`` reads 0x54585302 (0x54585301 on
+revision A and release 1.1).
+
+The revision took three spare flip-flops into the scan chains, so three
+chains are one flop longer and change their inversion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops (revision A)
+     - Flops (revision B)
+     - Inverting (revision B)
+   * - 7
+     - 508
+     - 509
+     - yes
+   * - 12
+     - 507
+     - 508
+     - no
+   * - 14
+     - 507
+     - 508
+     - no
+
+``sayama_txs_chains.txt`` of the revision's views describes every chain; the
+test program must take the new lengths and inversions.
+
+The revision used 74 of the 384 spare cells (the 32 tie cells aside). Those
+left for a later change, by kind: AND2 23, AND4 24, AOI22 24, BUF 23, INV
+26, NAND2 24, NOR2 27, NOR3 27, OAI22 23, OR2 29, SDFHx1 29, XOR2 31
+(``reports/eco2_9_fix3.rpt``). The groups beside the register slave and the
+two counters (groups 24, 25, 28, 29 and 30) are nearly used up.
+
+The view check of the revision's layout (``make GRADE=1300 ECO=eco2 views``
+in the recording run signoff-1300-eco2a, DEF md5 5e8914f1) gives the model's
+worst slack of each port group in the top's wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - div_align_in
+     - 84.2
+     - 116.8
+     - 229.6
+     - 48.8
+   * - lane_out
+     - 27.9
+     - 97.5
+     - 202.1
+     - 40.0
+   * - pb_cell_in
+     - 452.0
+     - 130.6
+     - 669.3
+     - 50.8
+   * - pb_req_out
+     - 339.8
+     - 36.8
+     - 555.2
+     - 2.9
+   * - enq_in
+     - 187.1
+     - 155.9
+     - 416.8
+     - 57.2
+   * - enq_ready_out
+     - 329.4
+     - 88.4
+     - 490.4
+     - 26.1
+   * - axil_in
+     - 111.6
+     - 102.5
+     - 420.0
+     - 40.3
+   * - axil_out
+     - 311.1
+     - 48.4
+     - 499.6
+     - 6.4
+   * - sched_in
+     - 672.9
+     - 132.4
+     - 1068.4
+     - 44.6
+   * - sched_out
+     - 895.4
+     - 97.5
+     - 1160.0
+     - 30.5
+   * - scan_in
+     - 63.1
+     - 105.6
+     - 221.1
+     - 38.7
+   * - scan_out
+     - 1000.3
+     - 91.2
+     - 1235.8
+     - 30.4
+
+Every group meets its budget at both corners. The schedule port's valid and
+first now also reach the REFUSED_LOADS load of revision B, so ``sched_in``
+setup falls from 768.4 ps on revision A to 672.9 ps at SS; the other groups
+lie within 20 ps of revision A's. The smallest margins are hold at FF on
+``pb_req_out`` (2.9 ps) and ``axil_out`` (6.4 ps).
+
+
 Known limitations
 -----------------
 
