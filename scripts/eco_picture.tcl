@@ -55,10 +55,10 @@ proc draw_eco {path taken changed} {
     select -type Net -name $name -highlight 1
   }
   foreach name $taken {
-    select -type Inst -name $name -highlight 0
+    select -type Inst -name $name -highlight 2
   }
   gui::clear_selections
-  puts "legend: green (highlight group 0) marks the [llength $taken] spare cells that the revision took,\
+  puts "legend: cyan (highlight group 2) marks the [llength $taken] spare cells that the revision took,\
     and yellow (highlight group 1) the wires of the [dict size $changed] nets that it changed"
   save_image -resolution 0.2 $path
 }
