@@ -542,7 +542,7 @@
      read_reg(A_LOST, data);
      if (data !== {16'h0, want})
        fail($sformatf("LOST_CELLS %0d, expected %0d (%0d lost cells seen on the lanes)",
-@@ -2252,6 +2619,173 @@
+@@ -2252,6 +2619,191 @@
      lost_resets(65536 + 400, 100);
      expect_lost(1);
      $display("lost: %0d cells lost to %0d div2 resets in %0d cycles", lost_seen, lost_pulses, now - start);
@@ -646,6 +646,7 @@
 +
 +  task automatic lost_clears();
 +    logic [31:0] data;
++    logic [1:0] resp;
 +
 +    // saturated and at rest, then below saturation
 +    clear_counter(A_LOST, A_LOST, -1, data);
@@ -696,6 +697,23 @@
 +    clear_write(A_LOST);
 +    clear_counter(A_REFUSED, A_LOST, -1, data);
 +    counter_read(A_REFUSED, data);
++
++    // writes to the unmapped indices 13 and 14, whose low three address bits
++    // are those of REFUSED_LOADS and LOST_CELLS, get SLVERR and clear
++    // neither, nor do the cycles after them while the slave holds that index
++    refuse_loads(5);
++    lost_resets(lost_seen + 1, 4);
++    wait_slots(3);
++    for (int i = 0; i < 2; i++) begin
++      logic [15:0] addr = i == 0 ? 16'h0034 : 16'h0038;
++      axi_write(addr, $urandom, 4'hF, resp);
++      if (resp !== RESP_SLVERR) fail($sformatf("write of %h gave %b, expected SLVERR", addr, resp));
++    end
++    cycles(40);
++    counter_read(A_LOST, data);
++    if (data == 0) fail("LOST_CELLS reads 0 after writes to indices 13 and 14");
++    counter_read(A_REFUSED, data);
++    if (data == 0) fail("REFUSED_LOADS reads 0 after writes to indices 13 and 14");
 +    if (!tables.pending) fail("the swap took effect during the refused loads");
 +
 +    // a clear that lands in the core reset
@@ -716,7 +734,7 @@
    endtask
  
    // LAST_DESC pairs under enqueues at the full acceptance rate
-@@ -2482,7 +3016,10 @@
+@@ -2482,7 +3034,10 @@
      longint limit;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
