@@ -282,7 +282,7 @@ has not passed yet says so under Status.
        core crossing branch, which the clock report lists as a crossing
        register.
      - clock report of the revision's layout at every corner and mode
-       (crossing skew at most 45.0 ps), routed-layout gate and the sign-off
+       (crossing skew at most 45.4 ps), routed-layout gate and the sign-off
        command's slack check
    * - E3
      - 69 of the grade's 368 clock leaves have wire on M7, held in the

@@ -341,6 +341,26 @@ later whole runs of each configuration are held to them.
      - eco2-s8b, 4d8c72e
      - the same undecided register; with the pending row, equiv open
      - equiv (a)
+   * - `signoff-9`_ (clean ``make signoff``, release 1.1 and revision B)
+     - eco1-e and eco2-s8b, 8ff7a9a
+     - release 1.1: SIGNOFF PASS, 30 passed, record matched; revision B:
+       SIGNOFF OPEN, 29 passed, record matched; every own check of both
+       passed; the four DEFs equal to theirs
+     - none (revision B's equiv open on its 'tool:' row)
+   * - release-e (``--release``, revision B)
+     - eco2-s8b, 8ff7a9a, against the record of signoff-1300-eco2a
+     - SIGNOFF FAIL, 29 passed, record 17 of 17 matched
+     - equiv (no item may be open at a release)
+   * - eco2-mutants-seed1, eco2-mutants-seed2 (``--only mutants --seed N``)
+     - eco2-s8b, 8ff7a9a's tests
+     - seed 1: mutants pass (26 of 30, 19 of 20); seed 2: 24 of 30, a
+       survivor in the patched decode
+     - seed 2: mutants (under 85%)
+   * - eco2-fn-seed2 (``--only lock,design,bench,coverage,mutants --seed 2``)
+     - f419310's tests
+     - lock, design, bench 16 of 16, coverage pass; the patched decode's
+       mutant caught; 25 of 30
+     - mutants (survivors outside the patched units)
 
 .. _signoff-1: signoff_1.rst
 .. _signoff-2: signoff_2.rst
@@ -349,3 +369,4 @@ later whole runs of each configuration are held to them.
 .. _signoff-5: signoff_5.rst
 .. _signoff-6: signoff_6.rst
 .. _signoff-7: signoff_7.rst
+.. _signoff-9: signoff_9.rst

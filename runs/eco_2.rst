@@ -155,7 +155,13 @@ Clock: ``refused_clear_held`` joins the nearest clk_div2 leaf (driver
 crossing branch (5.9 um), each among the leaves without wire on the held
 layers; ``lost_clear`` keeps its leaf. The sink list of revision A gains the
 first two as crossing registers, so the clock report counts
-``lost_clear_hold_n`` in the core crossing branch.
+``lost_clear_hold_n`` in the core crossing branch. Their clock arrivals at
+SS in functional mode on the routed layout (a timing session of the
+router's tool on eco2-s8b): ``lost_clear_hold_n`` (``spare_14_sdfh``)
+414.1 ps, inside the branch's 410 to 415 ps; ``refused_clear_held``
+(``spare_30_sdfh``) 455.6 ps, inside the clk_div2 window (450.1 to
+455.8 ps); ``lost_clear`` (``spare_25_sdfh``) 369.2 ps on the early core
+branch. The core crossing branch's mean moves from 415.1 to 415.3 ps.
 
 Scan: each new register goes into a chain in front of the nearest register
 of its domain whose scan input comes from a register of the same domain (for
@@ -391,3 +397,41 @@ line 2. All but the last lie over SRAM macros (more than 30% of the window),
 which the draw seldom picks since it favours windows with many wires; the
 revision's wires cross them above the macros' own layers. The last seeds added five to eight
 windows each, so the draws were stopped there.
+
+Mutants of the patched units
+----------------------------
+
+The sign-off command's default draw (in signoff-1300-eco2a) put one mutant
+into the patched lines, ``u_axil.write_lost`` stuck at 1, which the resets
+run caught; 30 of 30 and 18 of 20 in control logic were caught, with
+survivors 101 and 107 as in every release. Two further draws
+(``signoff run signoff/sayama_txs-1300-eco2.toml --only mutants --seed N``,
+runs eco2-mutants-seed1 and -seed2, on the tests of commit 8ff7a9a):
+
+* seed 1: no mutant in the patched lines; 26 of 30 and 19 of 20 caught. The
+  survivors lie in units that revision B does not change and that the
+  locked testbench covers: ``txs_axil.sv:101`` (``rst_core_div2`` stuck at
+  0 in ``axil_awready``), ``txs_sram_256x64.sv:10`` (a bank's write data bit
+  stuck at 0), ``txs_sequencer.sv:497`` (``store_rel[1]`` stuck at 0),
+  ``txs_plane_words.sv:327`` (a deficit bit stuck at 0) and, in control
+  logic, ``txs_estimator.sv:148`` (``sched_in_valid && load_active`` stuck
+  at 1).
+* seed 2: two mutants in the patched lines. ``txs_sequencer.sv:576``
+  (``write_lost`` stuck at 1 into ``lost_clear_hold_n``) was caught;
+  ``txs_axil.sv:218`` (``write_go & write_mapped`` stuck at 1 in the
+  ``LOST_CELLS`` decode) survived: the decode then fires whenever the
+  slave holds index 6 or 14, and no test wrote index 14 or lost a cell
+  between a clear and the next write or div2 reset. The lost run now
+  writes indices 13 and 14 (SLVERR) with both counters non-zero and reads
+  both after 40 cycles (commit f419310); on a copy of the patched RTL with
+  that mutant the run fails (``LOST_CELLS reads 0, expected 50``), 40 of 40
+  bench runs pass on the patched copy, and the same draw on f419310 (run
+  eco2-fn-seed2, ``--only lock,design,bench,coverage,mutants --seed 2``)
+  catches it in the lost run, with bench 16 of 16 and coverage 3 of 3. Survivors outside the patched
+  lines in this draw (24 of 30 caught, under the 85% bar of the default
+  draw, and 25 of 30 on f419310; 19 of 20 in control logic):
+  ``txs_plane_transmit.sv:70``, ``txs_clock_gate.sv:8`` (the test
+  enable of a beat gate stuck at 1), ``txs_plane_words.sv:297`` and
+  ``:110`` and ``:201``, and in control logic ``txs_estimator.sv:56``.
+  They are weaknesses of the locked testbench, which this revision may not
+  change, and are listed here only.

@@ -12,7 +12,10 @@ new slot tables on the same port. The block is one flat level, `sayama_txs`,
 on ASAP7 with 14 SRAM macros, a core clock, two divided clocks and a scan
 clock, in functional and scan-shift modes. It comes in two speed grades with
 one outline and one pin map: 1.2 GHz (release 1.1) and 1.3 GHz
-(`sayama_txs-1300`, new in release 1.2).
+(`sayama_txs-1300`, new in release 1.2). Revision B of the 1.3 GHz grade
+(`sayama_txs-1300-eco2`, release 1.3) is a metal-only change of its layout
+in which a write clears `REFUSED_LOADS` or `LOST_CELLS` and `ID` reads
+0x54585302.
 
 ![Routed layout](doc/sayama_txs_final.png)
 
@@ -24,35 +27,63 @@ the east.
 
 ## Status
 
-Release 1.2 (`doc/release_1.2.rst`) adds the 1.3 GHz grade, `sayama_txs-1300`:
-release 1.1's function synthesized and laid out anew at 769.2 ps in release
-1.1's outline, with the same pins in the same places and order, checked by
-the sign-off command's frozen check against release 1.1's DEF. It builds with
-`make GRADE=1300` from a copy of the sources with ECO 1's patches applied,
-with its own constraints (`constraints/sayama_txs-1300/`), design
-description (`design-1300.json`) and sign-off configuration
-(`signoff/sayama_txs-1300.toml`, which includes the locked limits). Its
-layout is route-1300f, built at commit 3a4783f (`runs/route_1300.rst`).
-Release 1.1, the 1.2 GHz grade, is unchanged.
+Release 1.3 (`doc/release_1.3.rst`) adds revision B of the 1.3 GHz grade,
+`sayama_txs-1300-eco2`: revision A's routed layout (release 1.2) changed in
+metal and vias up to V5 alone, wired from 74 of the 384 spare gates and
+flip-flops that release 1.2 placed, with no cell added, removed, moved or
+resized. It builds with `make GRADE=1300 ECO=eco2` from a copy of the
+sources with ECO 1's and ECO 2's patches applied (`eco/eco2/`), by the ECO
+stage `flow/sayama_txs/eco2.tcl`, three passes of slew repair on the routed
+database (`flow/sayama_txs/eco2_fix.tcl`) and the routing of the changed
+nets alone with every other wire held (`flow/sayama_txs/eco2_route.tcl`).
+Its design description is `design-1300-eco2.json` and its sign-off
+configuration `signoff/sayama_txs-1300-eco2.toml` (the grade's locked
+limits, `[frozen]` against revision A's DEF with V6 to M9 held, and goals of
+0 cells added, removed, moved or resized and at most 170 nets rerouted). Its
+layout is eco2-s8b (DEF md5 5e8914f1), built at commit 8991f94 and again,
+equal, at 4d8c72e (`runs/eco_2.rst`). Release 1.1 and revision A are
+unchanged.
 
-`make signoff` now signs off both products side by side. On a fresh checkout
-of 3a4783f with an empty build folder (run signoff-7, `runs/signoff_7.rst`,
-1 h 43 min) release 1.1 ended in **SIGNOFF PASS** (30 checks, its record of
-17 figures among them) with every own check passing, and its DEFs and
-release 1.0's were equal byte for byte to theirs. The grade passed every own
-check and 29 checks of the sign-off command, and failed the record check
-alone, since its record did not exist yet. `signoff run
-signoff/sayama_txs-1300.toml --record` on the same layout then ended in
-**SIGNOFF PASS** (29 checks; run signoff-1300f), and its record was
-committed at a7c301b. The release run of the sign-off command on the grade's
-configuration (`signoff run signoff/sayama_txs-1300.toml --release`) on the
-same layout, against that record (run release-d), ended in **SIGNOFF PASS**,
-30 checks passed and the record's 17 figures matched. A second clean `make
-signoff` on a fresh checkout of a7c301b with an empty build folder
-(signoff-8, 1 h 39 min) then ended in **SIGNOFF PASS** for both products (30
-checks each, both records matched) with every own check passing, and the
-same three DEFs. Later commits change only documents. Both grades are signed
-off.
+Revision B is not signed off: the recording run of its configuration
+(signoff-1300-eco2a, `make GRADE=1300 ECO=eco2 signoff-level
+SIGNOFF_ARGS=--record` at 4d8c72e) ended in **SIGNOFF FAIL** with 28 checks
+passed and `equiv` failed, every own check passing. The sign-off command's
+gate-to-gate equivalence check leaves the next state of one CRC register
+(`g_plane[6].u_plane.u_transmit.crc[20]`) undecided between the routed
+netlist, which keeps revision A's CRC logic, and the fresh synthesis of the
+patched RTL; its proof stops at a fixed conflict limit that `patience` does
+not raise. The item is listed in `signoff/pending` as a 'tool:' row, so
+that the command's verdict on revision B is **SIGNOFF OPEN**, and the
+project's own proof (`make GRADE=1300 ECO=eco2 equiv-rtl`, the equivalence
+tool on the routed netlist against the patched RTL, register by register)
+stands in. The release run (`signoff run signoff/sayama_txs-1300-eco2.toml
+--release`, run release-e) cannot pass while an item is open.
+
+`make signoff` on a fresh checkout of 8ff7a9a with an empty build folder
+(run signoff-9, `runs/signoff_9.rst`, 1 h 19 min) rebuilt release 1.0, 1.1,
+revision A and revision B with their DEFs equal byte for byte to theirs
+(md5 7cc69c77, 31e8d1b2, 90ec078c and 5e8914f1), and ended in **SIGNOFF
+PASS** for release 1.1 (30 checks, its record matched) and **SIGNOFF OPEN**
+for revision B (29 checks passed, its record of 15 figures matched, `equiv`
+open on its 'tool:' row), with every own check of both passing. After it,
+commit f419310 strengthened revision B's tests against a mutant of the
+patched decode that a further draw left alive (`runs/eco_2.rst`); its
+bench, coverage and that draw were run again on f419310, the default draw
+of mutants was not. CI (`.ci/run` on a clean clone with an empty HOME)
+passed on 1bd55a7 in 23 minutes, and on f419310, with the strengthened tests, in 16 minutes.
+
+Release 1.2 added the 1.3 GHz grade, `sayama_txs-1300`: release 1.1's
+function synthesized and laid out anew at 769.2 ps in release 1.1's outline,
+with the same pins in the same places and order, built with `make
+GRADE=1300` (`constraints/sayama_txs-1300/`, `design-1300.json`,
+`signoff/sayama_txs-1300.toml`). Its layout, revision A, is route-1300f,
+built at commit 3a4783f (`runs/route_1300.rst`). A clean `make signoff` of
+release 1.2 on a fresh checkout of a7c301b (signoff-8, 1 h 39 min) ended in
+**SIGNOFF PASS** for release 1.1 and revision A (30 checks each, both
+records matched) with every own check passing, as did the release run of
+the grade (release-d). `make signoff-1300` still signs off revision A alone;
+`make signoff` now rebuilds revision A, checks that its DEF equals release
+1.2's (md5 90ec078c), and signs off release 1.1 and revision B.
 
 Release 1.1 was signed off by run signoff-5 at commit 19b71a8 and the release
 run release-c at 9fa30cf, and release 1.0 by signoff-4 and release-b;
@@ -67,48 +98,68 @@ locked goal of both grades) and a core of 148.284 by 185.220 um (27,465 um2).
 ECO 1 changes the register slave by a patch, for the defect in review row
 R18; the grade needed no RTL change.
 
-Release 1.1's figures come from signoff-5 (commit 19b71a8), the grade's from
-signoff-7 (commit 3a4783f), repeated exactly by signoff-1300f, release-d and
-signoff-8 (a7c301b) on the same layout files, unless a row names another
-run.
+Release 1.1's figures come from signoff-5 (commit 19b71a8), revision A's
+from signoff-7 (commit 3a4783f), repeated exactly by signoff-1300f,
+release-d and signoff-8 (a7c301b) on the same layout files, and revision
+B's from signoff-1300-eco2a (commit 4d8c72e, layout eco2-s8b), unless a row
+names another run.
 
-| Target | Specification | 1.2 GHz, release 1.1 | 1.3 GHz grade |
-|---|---|---|---|
-| Core clock period | 833.3 ps; 769.2 ps | 833.3 ps | 769.2 ps |
-| Plane throughput (`bench_plane_gbps`) | 76.8; 83.2 Gb/s | 76.803 Gb/s | 83.203 Gb/s |
-| Block throughput | 614.4; 665.6 Gb/s | 614.43 Gb/s | 665.63 Gb/s |
-| Testbench on the RTL | every run passes | sign-off bench 16 of 16 items; 40 of 40 runs in two simulators, 8 from a random start (`make ECO=eco1 bench-four-state`, 0ffff13) | sign-off bench 16 of 16 items at `+period_ns=0.7692` |
-| LAST_DESC pairs under enqueue traffic (`desc_pair`) | no torn pair | 0 of 390 torn (release 1.0: 374) | passes at 769.2 ps |
-| Reset tests from a random start, assertions armed from reset | pass in both simulators | 8 of 8 in each simulator (bench, 3962d7c, release 1.0) | not run separately (same RTL and testbench) |
-| Testbench on the synthesized and routed netlists | every run passes | 24 of 24 items | 24 of 24 items |
-| Coverage of lines and branches | 90% | 100% of 841 lines and 412 branches | 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| No control output unknown after reset (four-state) | none | none | none |
-| Setup and hold, SS, TT and FF, both modes, extracted | no negative slack | 42 of 42 items; setup +19.8 ps, hold +9.2 ps | 42 of 42 items; setup +21.2 ps, hold +12.8 ps |
-| Clock insertion at SS, functional mode (own clock report) | 380 ps core, 450 ps divided, within 5 ps | 384.6, 452.1, 453.7 ps | 381.0, 452.8, 453.4 ps |
-| Crossing branch of clk_core (plan, review row G3) | 410 to 415 ps | 414.1 ps mean | 415.1 ps mean (0.1 ps over) |
-| Skew within each domain, every corner and mode | 60 ps | at most 52.0, 9.7, 10.6 ps | at most 53.6, 8.1, 6.6 ps |
-| Skew between clk_core and each divided clock at the crossing registers | 60 ps | at most 48.9, 50.5 ps | at most 45.4, 46.4 ps |
-| Clock-path transition at every clock pin, every corner and mode (own script) | 80 ps | at most 69.8 ps | at most 66.8 ps |
-| Static IR drop on the workload, fed at the bump sites (estimate) | 3% per rail | 1.71% VDD, 2.05% VSS | 1.90% VDD, 2.21% VSS |
-| Power on the sustained workload (estimate: typical-only macro views) | | 117.9 mW, 94.9 mW in the macros | 128.8 mW, 102.6 mW in the macros |
-| Router DRC, unrouted nets | none | 0, 0 | 0, 0 |
-| Kit DRC and LVS (sign-off decks) | clean | no marker beyond the stock rules in 202 of the die's 304 windows over 7 draws; LVS 7 of 7 | no marker beyond the stock rules in the 61 windows of one draw; LVS 7 of 7 |
-| Held to its start (frozen check) | ECO: release 1.0's ports, pins, placement, tree and goals; grade: release 1.1's ports, pins, pin order, outline | 54 cells added (at most 100), 0 removed, 156 nets rerouted (at most 180) | ports, pins, pin order and outline unchanged |
-| Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps |
-| Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 (504 to 522 flip-flops) | 16 of 16 (505 to 509 flip-flops) |
-| Hand-off views read back in a fresh timing session | the gate's worst slack within 1 ps | equal at 0.1 ps, both modes at SS and FF | equal at 0.1 ps, both modes at SS and FF |
-| Port groups of the timing model in the top's wrapper, SS and FF | no negative slack | every group met; scan outputs' setup at SS +9.1 ps | every group met; least: hold at FF on `pb_req_out` +2.9 ps, `axil_out` +4.7 ps |
-| Utilization | 62% at the start (grade: at most 65%) | 62.0% at the floorplan, 70.9% routed | 63.0% at the floorplan, 71.8% routed |
-| Outline | 1.25 times as tall as wide | core 148.284 x 185.220 um (1.249) | the same outline and pins |
-| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | the same bands |
-| SLVT share | at most 25% | 3.2% of 91,119 cells | 4.7% of 92,679 cells |
-| Placed instances | about 80,000 | 91,119 cells and 14 macros | 92,679 cells and 14 macros, 416 spare cells among them |
-| Spare cells for metal-only ECOs | a few hundred | none | 416 in 32 groups (a scan flop, 11 gates and a tie cell each), spread by logic density (`doc/sayama_txs_1300_spares.png`) |
-| Ownership and bank-pipeline models | no error | no error (3.36 M and 1.84 M states; model, 88276df, release 1.0) | the same function |
+| Target | Specification | 1.2 GHz, release 1.1 | 1.3 GHz grade, revision A | 1.3 GHz grade, revision B |
+|---|---|---|---|---|
+| Core clock period | 833.3 ps; 769.2 ps | 833.3 ps | 769.2 ps | 769.2 ps |
+| Plane throughput (`bench_plane_gbps`) | 76.8; 83.2 Gb/s | 76.803 Gb/s | 83.203 Gb/s | 83.203 Gb/s |
+| Block throughput | 614.4; 665.6 Gb/s | 614.43 Gb/s | 665.63 Gb/s | 665.63 Gb/s |
+| Testbench on the RTL | every run passes | sign-off bench 16 of 16 items; 40 of 40 runs in two simulators, 8 from a random start (`make ECO=eco1 bench-four-state`, 0ffff13) | sign-off bench 16 of 16 items at `+period_ns=0.7692` | sign-off bench 16 of 16 items at `+period_ns=0.7692`; 40 of 40 runs in two simulators, 8 from a random start each (`make GRADE=1300 ECO=eco2 bench-four-state`, at the locked runner's 0.8333 ns) |
+| LAST_DESC pairs under enqueue traffic (`desc_pair`) | no torn pair | 0 of 390 torn (release 1.0: 374) | passes at 769.2 ps | passes at 769.2 ps |
+| Counter clears and `ID` of revision B (interface document of the revision) | a write clears `REFUSED_LOADS` or `LOST_CELLS` at its stated edge; `ID` reads 0x54585302 | not in this product (`ID` 0x54585301) | not in this product (`ID` 0x54585301) | the refusals, lost, resets and registers runs pass; their new checks fail 6 of 20 Verilator runs on revision A's RTL (`runs/eco_2.rst`) |
+| Reset tests from a random start, assertions armed from reset | pass in both simulators | 8 of 8 in each simulator (bench, 3962d7c, release 1.0) | not run separately (same RTL and testbench) | 8 of 8 in each simulator (`bench-four-state` on the patched copy) |
+| Testbench on the synthesized and routed netlists | every run passes | 24 of 24 items | 24 of 24 items | 24 of 24 items |
+| Coverage of lines and branches | 90% | 100% of 841 lines and 412 branches | 100% and 100% | 100% of 848 lines and 416 branches |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| No control output unknown after reset (four-state) | none | none | none | none |
+| Setup and hold, SS, TT and FF, both modes, extracted | no negative slack | 42 of 42 items; setup +19.8 ps, hold +9.2 ps | 42 of 42 items; setup +21.2 ps, hold +12.8 ps | 42 of 42 items; setup +20.3 ps, hold +12.5 ps |
+| Clock insertion at SS, functional mode (own clock report) | 380 ps core, 450 ps divided, within 5 ps | 384.6, 452.1, 453.7 ps | 381.0, 452.8, 453.4 ps | 381.1, 453.0, 453.4 ps |
+| Crossing branch of clk_core (plan, review row G3) | 410 to 415 ps | 414.1 ps mean | 415.1 ps mean (0.1 ps over) | 415.3 ps mean (0.3 ps over); the new crossing register at 414.1 ps |
+| Skew within each domain, every corner and mode | 60 ps | at most 52.0, 9.7, 10.6 ps | at most 53.6, 8.1, 6.6 ps | at most 53.4, 8.0, 6.4 ps |
+| Skew between clk_core and each divided clock at the crossing registers | 60 ps | at most 48.9, 50.5 ps | at most 45.4, 46.4 ps | at most 44.6, 45.4 ps |
+| Clock-path transition at every clock pin, every corner and mode (own script) | 80 ps | at most 69.8 ps | at most 66.8 ps | at most 66.8 ps |
+| Static IR drop on the workload, fed at the bump sites (estimate) | 3% per rail | 1.71% VDD, 2.05% VSS | 1.90% VDD, 2.21% VSS | 1.90% VDD, 2.21% VSS |
+| Power on the sustained workload (estimate: typical-only macro views) | | 117.9 mW, 94.9 mW in the macros | 128.8 mW, 102.6 mW in the macros | 128.8 mW, 102.6 mW in the macros |
+| Router DRC, unrouted nets | none | 0, 0 | 0, 0 | 0, 0 |
+| Kit DRC and LVS (sign-off decks) | clean | no marker beyond the stock rules in 202 of the die's 304 windows over 7 draws; LVS 7 of 7 | no marker beyond the stock rules in the 61 windows of one draw; LVS 7 of 7 | no marker beyond the stock rules in 227 of the 304 windows over 10 draws, 80 of the 100 that the revision touches; LVS 7 of 7 |
+| Held to its start (frozen check) | ECO: release 1.0's ports, pins, placement, tree and goals; grade: release 1.1's ports, pins, pin order, outline | 54 cells added (at most 100), 0 removed, 156 nets rerouted (at most 180) | ports, pins, pin order and outline unchanged | 0 cells added, removed, moved or resized; 170 nets rerouted (at most 170); base layers, ports, pins, pin order, outline, V6 to M9 and the clock tree unchanged but for the two spare flops excepted |
+| Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps | proved equal to the patched RTL (own proof); the sign-off command's gate-to-gate check leaves one CRC register undecided ('tool:' row) |
+| Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 (504 to 522 flip-flops) | 16 of 16 (505 to 509 flip-flops) | 16 of 16 (505 to 509 flip-flops; chains 7, 12 and 14 one longer) |
+| Hand-off views read back in a fresh timing session | the gate's worst slack within 1 ps | equal at 0.1 ps, both modes at SS and FF | equal at 0.1 ps, both modes at SS and FF | equal, both modes at SS and FF |
+| Port groups of the timing model in the top's wrapper, SS and FF | no negative slack | every group met; scan outputs' setup at SS +9.1 ps | every group met; least: hold at FF on `pb_req_out` +2.9 ps, `axil_out` +4.7 ps | every group met; least: hold at FF on `pb_req_out` +2.9 ps, `axil_out` +6.4 ps |
+| Utilization | 62% at the start (grade: at most 65%) | 62.0% at the floorplan, 70.9% routed | 63.0% at the floorplan, 71.8% routed | as revision A |
+| Outline | 1.25 times as tall as wide | core 148.284 x 185.220 um (1.249) | the same outline and pins | as revision A |
+| M7 reserved for the top | one third of the tracks | 0.334 of the width, three bands | the same bands | as revision A |
+| SLVT share | at most 25% | 3.2% of 91,119 cells | 4.7% of 92,679 cells | 4.7% of 92,679 cells |
+| Placed instances | about 80,000 | 91,119 cells and 14 macros | 92,679 cells and 14 macros, 416 spare cells among them | as revision A |
+| Spare cells for metal-only ECOs | a few hundred | none | 416 in 32 groups (a scan flop, 11 gates and a tie cell each), spread by logic density (`doc/sayama_txs_1300_spares.png`) | 74 taken into use, 310 left (`doc/sayama_txs_1300_eco2.png`) |
+| Ownership and bank-pipeline models | no error | no error (3.36 M and 1.84 M states; model, 88276df, release 1.0) | the same function | not run again (units unchanged) |
 
 Open:
 
+- Revision B is not signed off: the sign-off command's equivalence check
+  leaves one register of plane 6's CRC undecided (run signoff-1300-eco2a;
+  `signoff/pending` lists it as a 'tool:' row and the own proof of the
+  routed netlist against the patched RTL stands in), so its verdict is
+  SIGNOFF OPEN and its release run cannot pass (`runs/eco_2.rst`).
+- Revision B's DRC rests on ten draws of the sign-off deck: 80 of the 100
+  windows that hold a changed wire or a spare it took were checked, all
+  clean; the 20 others were never drawn, 19 of them over SRAM macros
+  (listed in `runs/eco_2.rst`).
+- Revision B's crossing branch of clk_core lies at a mean of 415.3 ps, 0.3 ps
+  over the plan's 410 to 415 ps (revision A: 415.1 ps); its new crossing
+  register is at 414.1 ps.
+- Revision B's locked bench runs of the four-state and random-start checks
+  run at the locked runner's 0.8333 ns; the 0.7692 ns runs are the sign-off
+  command's bench and gate-level runs.
+- Revision B used up most spares beside the register slave and the two
+  counters (groups 24, 25, 28, 29 and 30): a later metal-only change there
+  must take spares 30 to 60 um away.
 - Mutant 101 (`u_estimator.req_q` stuck at 1) survives. By reasoning it
   changes no output; the equivalence checker's sequential proof from reset
   ends undecided, with and without the phase invariant as checked hints
@@ -173,14 +224,19 @@ Open:
   clock plan, resets and verification plan.
 - `doc/interface.rst`: ports and registers, cycle by cycle where it matters.
 - `doc/microarchitecture.rst`: the units and the signals between them.
-- `doc/design_review.rst`: the review table, R1 to R20 and G1 to G6, with
-  the test or run that covers each fault.
+- `doc/design_review.rst`: the review table, R1 to R20, G1 to G6 and E1 to
+  E6, with the test or run that covers each fault.
 - `doc/integration.rst`: what the chip's top must provide around the block,
   and the hand-off views.
-- `doc/release_1.0.rst`, `doc/release_1.1.rst` and `doc/release_1.2.rst`:
-  what each release holds, its figures and open items.
+- `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_1.2.rst` and
+  `doc/release_1.3.rst`: what each release holds, its figures and open
+  items.
 - `eco/eco1/`: the RTL and testbench patches of ECO 1, and the design
   description of the patched copy.
+- `eco/eco2/`, `design-1300-eco2.json`, `flow/sayama_txs/eco2*.tcl` and
+  `signoff/sayama_txs-1300-eco2.toml`: the interface, RTL, model and
+  testbench patches of revision B of the 1.3 GHz grade, its design
+  description, its ECO stage and routing, and its sign-off configuration.
 - `flow/sayama_txs/grade_1300.mk`, `constraints/sayama_txs-1300/` and
   `design-1300.json`: the settings, constraints and design description of the
   1.3 GHz grade.
@@ -196,8 +252,8 @@ The test command, which CI runs on a clean checkout:
 It runs three jobs at a time. The first runs the sign-off command's function
 checks (lock, design description, testbench, coverage and mutants), the
 macro-model test, the four-state X check and testbench (random starts
-included), and the lock, design and testbench checks of ECO 1's patched copy
-and of the 1.3 GHz grade (at `+period_ns=0.7692`). The second runs release
+included), and the lock, design and testbench checks of ECO 1's patched copy,
+of the 1.3 GHz grade and of its revision B (at `+period_ns=0.7692`). The second runs release
 1.0's flow at full size through detailed routing; on the routed database it
 runs the gate of slack in both modes at SS and FF, router DRC, unrouted nets,
 unconstrained endpoints, macros and supplies (items that `signoff/pending`
@@ -207,18 +263,24 @@ scan checks, the SLVT share, the layout picture and the early sign-off run on
 the placed design; then ECO 1's stage with its gate, its equivalence proof
 and the stage's guard on a bad start. The third runs the grade's flow
 through detailed routing with its gate, equivalence proof, floorplan check,
-SLVT share and early sign-off run.
+SLVT share and early sign-off run; then revision B's ECO stage on that
+routed database, with its slew repair passes and routing, the gate, the
+equivalence proof against the patched RTL, the floorplan check, and the bad
+starts of the stage (a start without XOR2 spares) and of the floorplan
+check.
 
-`make signoff` builds and signs off both products from a clean checkout,
-side by side: release 1.1 (release 1.0 rebuilt to GDS, ECO 1 applied) and
-the 1.3 GHz grade. For each it writes the hand-off views, runs the whole
+`make signoff` builds and signs off the two products that ship from a clean
+checkout, side by side: release 1.1 (release 1.0 rebuilt to GDS, ECO 1
+applied) and revision B of the 1.3 GHz grade (revision A rebuilt, its DEF
+checked against release 1.2's md5, ECO 2 applied). For each it writes the hand-off views, runs the whole
 sign-off command on its configuration and the project's own checks (scan
 shift through every chain, the four-state reset check, clock windows and
 clock-path slew at every corner and mode, the routed-layout gate,
 equivalence, utilization, SLVT share, M7 reservation and pin sides, and each
 check's bad-input run), and fails if any part of either failed. `make
-signoff-1.1` and `make signoff-1300` sign off one product each, and `make
-signoff-1.0` release 1.0. Each target takes `ECO=eco1` or `GRADE=1300` to
+signoff-1.1`, `make signoff-1300` (revision A) and `make signoff-1300-eco2`
+(revision B) sign off one product each, and `make signoff-1.0` release
+1.0. Each target takes `ECO=eco1` or `GRADE=1300` to
 work on that product's results folder (`build/sayama_txs-eco1/`,
 `build/sayama_txs-1300/`) after `make ECO=eco1 eco-source` or `make
 GRADE=1300 eco-source` has written its patched copy. `make views` writes the
@@ -231,7 +293,9 @@ bench-four-state`, `make xcheck`, `make clock-report`, `make clock-slew`,
 `make route-gate`, `make equiv-rtl`, `make equiv-mutant` (the proof of
 mutant 101, which ends undecided and so fails), `make mutant-pair`, `make
 trial-pairs` (path groups on the placed database), `make ECO=eco1
-eco-guard-bad`, `make GRADE=1300 picture-spares`, `make model` (the Murphi
+eco-guard-bad`, `make GRADE=1300 picture-spares`, `make GRADE=1300 ECO=eco2 picture-eco`,
+`make GRADE=1300 ECO=eco2 eco-spares-bad eco-route-bad check-floorplan-bad`,
+`make model` (the Murphi
 models; needs the `rumur` package, outside CI), `make synth`, `make place`,
 `make final gds`. The thread count is a setting of the flow (`THREADS`, 8 by
 default and 4 for the grade), and changing it rebuilds every stage.
