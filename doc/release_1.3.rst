@@ -162,9 +162,11 @@ SIGNOFF FAIL: 29 checks passed, the record's 17 items among them, and
 ``equiv`` failed, since a release admits no open item.
 
 Commit f419310, after the clean run, adds a test against a surviving mutant
-of the patched decode (``runs/eco_2.rst``): bench, coverage and the mutant
-draw that found it were run again on it; the default mutant draw and the
-rest of the sign-off were not, since nothing else changed.
+of the patched decode (``runs/eco_2.rst``). On it the sign-off command's
+bench (16 of 16), coverage, gatesim (24 of 24), the default mutant draw (30
+of 30, 18 of 20 in control logic) and the draw that found the mutant (now
+catching it) were run again (runs eco2-fn-default and eco2-fn-seed2); the
+checks of the layout were not, since only the tests changed.
 
 Release 1.3 therefore ships release 1.1 (signed off) and revision B of the
 1.3 GHz grade with one open item, the sign-off command's undecided

@@ -356,6 +356,10 @@ later whole runs of each configuration are held to them.
      - seed 1: mutants pass (26 of 30, 19 of 20); seed 2: 24 of 30, a
        survivor in the patched decode
      - seed 2: mutants (under 85%)
+   * - eco2-fn-default (``--only bench,mutants,gatesim``)
+     - eco2-s8b, f419310's tests
+     - bench 16 of 16, gatesim 24 of 24, mutants 30 of 30 and 18 of 20
+     - none
    * - eco2-fn-seed2 (``--only lock,design,bench,coverage,mutants --seed 2``)
      - f419310's tests
      - lock, design, bench 16 of 16, coverage pass; the patched decode's

@@ -67,9 +67,11 @@ PASS** for release 1.1 (30 checks, its record matched) and **SIGNOFF OPEN**
 for revision B (29 checks passed, its record of 15 figures matched, `equiv`
 open on its 'tool:' row), with every own check of both passing. After it,
 commit f419310 strengthened revision B's tests against a mutant of the
-patched decode that a further draw left alive (`runs/eco_2.rst`); its
-bench, coverage and that draw were run again on f419310, the default draw
-of mutants was not. CI (`.ci/run` on a clean clone with an empty HOME)
+patched decode that a further draw left alive (`runs/eco_2.rst`); on
+f419310 the sign-off command's bench (16 of 16), coverage, gatesim (24 of
+24), the default mutant draw (30 of 30, 18 of 20) and that further draw
+(now catching it) were run again (runs eco2-fn-default and
+eco2-fn-seed2). CI (`.ci/run` on a clean clone with an empty HOME)
 passed on 1bd55a7 in 23 minutes, and on f419310, with the strengthened tests, in 16 minutes.
 
 Release 1.2 added the 1.3 GHz grade, `sayama_txs-1300`: release 1.1's
