@@ -37,7 +37,8 @@ resets, registers): clears of each counter at rest, under refusals on every
 clk_div4 edge and when saturated, back-to-back clears of either counter,
 reads right after a clear, writes aimed at and around the edge where the div2
 reset takes hold (E1), clears during the div4 and core resets, writes to the
-other read-only registers, and ``ID``.
+other read-only registers and to the unmapped indices 13 and 14, and
+``ID``.
 
 Plan
 ----
@@ -241,8 +242,8 @@ Function
 --------
 
 On the patched copy (``make GRADE=1300 ECO=eco2 bench-four-state``, with
-the patches of commit 478e58b, which later commits leave unchanged): 40 of 40
-runs pass, the twelve tests and eight random-start runs in Verilator and the
+the patches of commit 478e58b, and again with the lost run of f419310, see
+Mutants below): 40 of 40 runs pass, the twelve tests and eight random-start runs in Verilator and the
 same twenty in the four-state simulator. The locked runner drives them at
 its own 0.8333 ns period; the sign-off command's bench check runs every test
 at ``+period_ns=0.7692`` from the design description (16 of 16 items in the
@@ -427,7 +428,10 @@ runs eco2-mutants-seed1 and -seed2, on the tests of commit 8ff7a9a):
   that mutant the run fails (``LOST_CELLS reads 0, expected 50``), 40 of 40
   bench runs pass on the patched copy, and the same draw on f419310 (run
   eco2-fn-seed2, ``--only lock,design,bench,coverage,mutants --seed 2``)
-  catches it in the lost run, with bench 16 of 16 and coverage 3 of 3. Survivors outside the patched
+  catches it in the lost run, with bench 16 of 16 and coverage 3 of 3. The
+  default draw on f419310 (run eco2-fn-default, ``--only
+  bench,mutants,gatesim``) again catches 30 of 30 and 18 of 20, and
+  gatesim passes 24 of 24. Survivors outside the patched
   lines in this draw (24 of 30 caught, under the 85% bar of the default
   draw, and 25 of 30 on f419310; 19 of 20 in control logic):
   ``txs_plane_transmit.sv:70``, ``txs_clock_gate.sv:8`` (the test
