@@ -8,7 +8,7 @@ the plan. R18 is a defect of release 1.0, and R19 and R20 came from the same
 kind of review of its change, ECO 1. G1 to G4 came from a review of the
 1.3 GHz grade against the budgets, and G5 and G6 were found while laying the
 grade out. E1 and E2 came from a review of the plan of ECO 2, revision B of
-the grade, and E3 to E6 were found while making it. Each row names the test or run that covers it; a row whose test
+the grade, and E3 to E7 were found while making it. Each row names the test or run that covers it; a row whose test
 has not passed yet says so under Status.
 
 .. list-table::
@@ -337,6 +337,16 @@ has not passed yet says so under Status.
      - None; the text states the behaviour, and the equivalence proof holds
        the gates to the RTL.
      - listed only; the routed netlist's equivalence with the patched RTL
+   * - E7
+     - The slave decodes the two clears from the index's low three bits and
+       relies on the mapped-address term to keep out indices 13 and 14, which
+       share them; no test wrote those indices, so a decode that fired on a
+       held index 14 survived a mutant draw (seed 2).
+     - low
+     - The lost run writes indices 13 and 14 with both counters non-zero and
+       expects SLVERR and both counts kept.
+     - lost run of the revision's testbench patch; the sign-off command's
+       mutant draw with seed 2 (run eco2-fn-seed2) now catches the mutant
 
 
 Status

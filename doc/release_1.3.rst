@@ -66,7 +66,7 @@ What changed
      - ``signoff/sayama_txs-1300-eco2.toml``
    * - Plan, runs and attempts
      - ``runs/eco_2.rst``
-   * - Review rows E1 to E6
+   * - Review rows E1 to E7
      - ``doc/design_review.rst``
    * - What the top sees of revision B
      - ``doc/integration.rst``, section "Revision B of the 1.3 GHz grade"

@@ -227,7 +227,7 @@ Open:
 - `doc/interface.rst`: ports and registers, cycle by cycle where it matters.
 - `doc/microarchitecture.rst`: the units and the signals between them.
 - `doc/design_review.rst`: the review table, R1 to R20, G1 to G6 and E1 to
-  E6, with the test or run that covers each fault.
+  E7, with the test or run that covers each fault.
 - `doc/integration.rst`: what the chip's top must provide around the block,
   and the hand-off views.
 - `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_1.2.rst` and
