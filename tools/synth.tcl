@@ -35,11 +35,19 @@ foreach pattern $::env(SYNTH_KEEP_CELLS) {
   set_dont_touch [get_cells $pattern]
 }
 
-synthesize -stages $result_dir/1_synth_stages
+# A revision builds its operators as the build that it revises did, where
+# they are the same, so that its netlist can be proved against that build's
+# layout: SYNTH_FOLLOW names that build's record of choices.
+if {[info exists ::env(SYNTH_FOLLOW)] && $::env(SYNTH_FOLLOW) ne ""} {
+  synthesize -stages $result_dir/1_synth_stages -like $::env(SYNTH_FOLLOW)
+} else {
+  synthesize -stages $result_dir/1_synth_stages
+}
 
 # results
 write_netlist $result_dir/1_synth.v
 report_results > $report_dir/synth_results.rpt
+report_choices > $report_dir/synth_choices.txt
 report_cell_usage -flat > $report_dir/synth_cells.rpt
 report_design_area > $report_dir/synth_area.rpt
 report_checks -path_count 10 > $report_dir/synth_paths.rpt
