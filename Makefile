@@ -66,11 +66,27 @@ build:
 	mkdir -p build
 
 # synthesis
-SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
+# A metal-only revision's synthesis follows the choices that the synthesis of
+# the revision that it changes recorded (SYNTH_FOLLOWS_BASE in the ECO's
+# settings): operators that the patch leaves alone are then built as in the
+# base layout, and the equivalence check of the routed netlist against the new
+# synthesis compares like with like.
+ifneq ($(and $(ECO),$(SYNTH_FOLLOWS_BASE)),)
+SYNTH_FOLLOW := $(RESULTS)/synth_follow.txt
+endif
+SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS) $(SYNTH_FOLLOW)
 SYNTH_SETTINGS = $(SYNTH_VTS) | $(DONT_USE) | $(KEEP_SINGLE) | $(KEEP_CELLS) | $(shell $(SYNTH_VERSION_CMD))
 
 $(RESULTS)/synth.sum: FORCE | build $(RESULTS)
 	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
+
+ifneq ($(SYNTH_FOLLOW),)
+$(SYNTH_FOLLOW): $(BASE_RESULTS)/1_synth.v | $(RESULTS)
+	@test -s $(BASE_RESULTS)/reports/synth_choices.txt || { echo "$(BASE_RESULTS) has no record of its synthesis's choices: rebuild its synthesis first"; exit 1; }
+	cp $(BASE_RESULTS)/reports/synth_choices.txt $@
+
+$(RESULTS)/synth.sum: $(SYNTH_FOLLOW)
+endif
 
 $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum | $(REPORTS) $(LOGS)
 	test -f $(FUNC_SDC)
@@ -81,7 +97,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum | $(REPORTS) $(LOGS)
 	SYNTH_LIBS="$(call vt_libs,$(SYNTH_VTS))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(call vt_lefs,$(SYNTH_VTS)) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP_SINGLE="$(KEEP_SINGLE)" SYNTH_KEEP_CELLS="$(KEEP_CELLS)" \
-	SYNTH_RTL="$(RTL_SOURCES)" SYNTH_SDC=$(RESULTS)/1_synth.sdc SYNTH_SDC_DIR=$(SDC_DIR) \
+	SYNTH_RTL="$(RTL_SOURCES)" SYNTH_SDC=$(RESULTS)/1_synth.sdc SYNTH_SDC_DIR=$(SDC_DIR) SYNTH_FOLLOW=$(SYNTH_FOLLOW) \
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/run_times.txt
 	$(SYNTH_SUMMARY) $(LOGS)/1_synth.log

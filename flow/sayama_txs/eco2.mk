@@ -9,3 +9,7 @@ ECO_FIX_PASSES := 1 2 3
 
 # the stage's own bad starts, run with the sign-off
 ECO_BAD := eco-spares-bad eco-route-bad check-floorplan-bad
+
+# synthesis of the patched RTL follows revision A's recorded choices, so that
+# the CRC and other logic that the patch leaves alone is built as revision A's
+SYNTH_FOLLOWS_BASE := 1
