@@ -8,7 +8,7 @@ the plan. R18 is a defect of release 1.0, and R19 and R20 came from the same
 kind of review of its change, ECO 1. G1 to G4 came from a review of the
 1.3 GHz grade against the budgets, and G5 and G6 were found while laying the
 grade out. E1 and E2 came from a review of the plan of ECO 2, revision B of
-the grade, and E3 to E7 were found while making it. Each row names the test or run that covers it; a row whose test
+the grade, and E3 to E8 were found while making it. Each row names the test or run that covers it; a row whose test
 has not passed yet says so under Status.
 
 .. list-table::
@@ -347,6 +347,20 @@ has not passed yet says so under Status.
        expects SLVERR and both counts kept.
      - lost run of the revision's testbench patch; the sign-off command's
        mutant draw with seed 2 (run eco2-fn-seed2) now catches the mutant
+   * - E8
+     - Revision B's routed netlist keeps revision A's logic wherever the
+       patch leaves it alone, but a fresh synthesis of the patched RTL maps
+       that logic anew: the sign-off command's equivalence check then
+       compares two forms of each plane's CRC, and left the next state of
+       ``g_plane[6].u_plane.u_transmit.crc[20]`` undecided within its
+       conflict limit. The item was first listed as a fault of the check.
+     - medium
+     - Synthesis writes its operator choices, and revision B's synthesis
+       builds the patched RTL following revision A's (211 of 232 operators
+       built as in revision A); the pending row is withdrawn.
+     - the sign-off command's equiv check on revision B (trial run
+       eco2-equiv-like, then the clean run signoff-10 and the release run
+       release-f)
 
 
 Status

@@ -66,8 +66,13 @@ What changed
      - ``signoff/sayama_txs-1300-eco2.toml``
    * - Plan, runs and attempts
      - ``runs/eco_2.rst``
-   * - Review rows E1 to E7
+   * - Review rows E1 to E8
      - ``doc/design_review.rst``
+   * - Revision B's synthesis follows revision A's recorded operator
+       choices, so that the logic the patch leaves alone is built as in
+       revision A's layout
+     - ``flow/sayama_txs/eco2.mk`` (``SYNTH_FOLLOWS_BASE``), the Makefile's
+       synthesis rule, ``tools/synth.tcl``
    * - What the top sees of revision B
      - ``doc/integration.rst``, section "Revision B of the 1.3 GHz grade"
    * - Picture of revision B's spares (cyan) and changed wires (yellow)
@@ -79,8 +84,8 @@ Figures
 -------
 
 Revision B's figures come from the recording run signoff-1300-eco2a on
-layout eco2-s8b (commit 4d8c72e, DEF md5 5e8914f1), the own checks of that
-run, and the stage's reports; revision A's from signoff-7 and signoff-8
+layout eco2-s8b (commit 4d8c72e, DEF md5 5e8914f1), repeated by release-f
+and signoff-10, the own checks of that run, and the stage's reports; revision A's from signoff-7 and signoff-8
 (release 1.2), for comparison.
 
 .. list-table::
@@ -149,43 +154,38 @@ run, and the stage's reports; revision A's from signoff-7 and signoff-8
 Release run
 -----------
 
-``make signoff`` on a fresh checkout of 8ff7a9a with an empty build folder
-and the lock beside it (run signoff-9, ``runs/signoff_9.rst``, 1 h 19 min)
+``make signoff`` on a fresh checkout of 541a737 with an empty build folder
+and the lock beside it (run signoff-10, ``runs/signoff_10.rst``, 1 h 6 min)
 rebuilt releases 1.0 and 1.1, revision A and revision B, each DEF equal
 byte for byte to its own (md5 7cc69c77, 31e8d1b2, 90ec078c, 5e8914f1), and
-ended with release 1.1 in SIGNOFF PASS (30 checks, record matched) and
-revision B in SIGNOFF OPEN (29 checks passed, its record of 15 figures
-matched, ``equiv`` open on its 'tool:' row), every own check of both
-passing. The release run on revision B's configuration (``signoff run
-signoff/sayama_txs-1300-eco2.toml --release``, run release-e) on the same layout files, against the record of signoff-1300-eco2a, ended in
-SIGNOFF FAIL: 29 checks passed, the record's 17 items among them, and
-``equiv`` failed, since a release admits no open item.
+ended in SIGNOFF PASS for release 1.1 and for revision B (30 checks each,
+both records matched), every own check of both passing, the bad-input runs
+included. The release run on revision B's configuration (``signoff run
+signoff/sayama_txs-1300-eco2.toml --release``, run release-f at 41ef641) on
+the same layout files, against the record of signoff-1300-eco2a, ended in
+SIGNOFF PASS: 30 checks passed, the record's 17 items among them.
+``signoff/pending`` is empty.
 
-Commit f419310, after the clean run, adds a test against a surviving mutant
-of the patched decode (``runs/eco_2.rst``). On it the sign-off command's
-bench (16 of 16), coverage, gatesim (24 of 24), the default mutant draw (30
-of 30, 18 of 20 in control logic) and the draw that found the mutant (now
-catching it) were run again (runs eco2-fn-default and eco2-fn-seed2); the
-checks of the layout were not, since only the tests changed.
+The first clean run of this release (signoff-9 at 8ff7a9a) and its release
+run (release-e) had left revision B in SIGNOFF OPEN and SIGNOFF FAIL, on one
+register of plane 6's CRC that the sign-off command's equivalence check did
+not decide, then listed as a fault of the check. The cause was the
+project's (review row E8): the synthesis of the patched RTL had built the
+logic that the patch leaves alone afresh, while the routed netlist keeps
+revision A's. Revision B's synthesis now follows revision A's recorded
+operator choices (commits 2ca00f1 and 8d4c7fc; ``runs/eco_2.rst``), which
+changes neither revision A's netlist nor either layout, and the check proves
+every register. Commit f419310, between the two clean runs, added a test
+against a surviving mutant of the patched decode; signoff-10 ran the whole
+sign-off command on it.
 
-Release 1.3 therefore ships release 1.1 (signed off) and revision B of the
-1.3 GHz grade with one open item, the sign-off command's undecided
-equivalence point, for which the own proof stands in. Revision A remains
-signed off as release 1.2 and buildable.
+Release 1.3 therefore ships release 1.1 and revision B of the 1.3 GHz grade,
+both signed off. Revision A remains signed off as release 1.2 and
+buildable.
 
 Open items
 ----------
 
-- Revision B is not signed off. The sign-off command's equivalence check
-  leaves the next state of ``g_plane[6].u_plane.u_transmit.crc[20]``
-  undecided: the routed netlist keeps revision A's CRC logic, the fresh
-  synthesis of the patched RTL maps it afresh, and the check's proof stops
-  at a fixed conflict limit that ``patience`` does not raise (runs
-  signoff-1300-eco2a, eco2-equiv-a and -b). ``signoff/pending`` lists it as
-  a 'tool:' row, the verdict is SIGNOFF OPEN, and the release run cannot
-  pass. The own proof, ``make GRADE=1300 ECO=eco2 equiv-rtl``, shows the
-  routed netlist equal to the patched RTL register by register, this
-  register included, in functional mode.
 - Revision B's DRC: ten draws of the sign-off deck checked 227 of the die's
   304 windows, 80 of the 100 that hold a changed wire or a spare that the
   revision took, all without a marker beyond the stock rules; the 20 others

@@ -365,6 +365,20 @@ later whole runs of each configuration are held to them.
      - lock, design, bench 16 of 16, coverage pass; the patched decode's
        mutant caught; 25 of 30
      - mutants (survivors outside the patched units)
+   * - eco2-equiv-like (``--only equiv``)
+     - eco2-s8b with revision B's synthesis following revision A's choices,
+       working tree before 8d4c7fc
+     - equiv 6 of 6, every register proved
+     - none
+   * - release-f (``--release``, revision B)
+     - eco2-s8b, 41ef641, against the record of signoff-1300-eco2a
+     - SIGNOFF PASS, 30 passed, record 17 of 17 matched
+     - none
+   * - `signoff-10`_ (clean ``make signoff``, release 1.1 and revision B)
+     - eco1-e and eco2-s8b, 541a737
+     - SIGNOFF PASS for both, 30 passed each, records matched; every own
+       check of both passed; the four DEFs equal to theirs
+     - none
 
 .. _signoff-1: signoff_1.rst
 .. _signoff-2: signoff_2.rst
@@ -374,3 +388,4 @@ later whole runs of each configuration are held to them.
 .. _signoff-6: signoff_6.rst
 .. _signoff-7: signoff_7.rst
 .. _signoff-9: signoff_9.rst
+.. _signoff-10: signoff_10.rst

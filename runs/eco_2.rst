@@ -340,8 +340,32 @@ differ almost line for line), and the XOR cone of this one register is not
 settled within that limit. The project's own proof, ``make GRADE=1300
 ECO=eco2 equiv-rtl``, proves the routed netlist equal to the patched RTL,
 register by register, in functional mode, this register included. The item
-is listed in ``signoff/pending`` with a reason that starts with 'tool:', so
-that the command's verdict on revision B is SIGNOFF OPEN, not PASS.
+was listed in ``signoff/pending`` with a reason that started with 'tool:', so
+that the command's verdict on revision B was SIGNOFF OPEN, not PASS.
+
+The cause lay in the project, not in the check (review row E8): the check
+compares the routed netlist with ``files.synth``, and that synthesis had
+built the logic that the patch leaves alone in another form than revision
+A's. Synthesis now writes its operator choices
+(``reports/synth_choices.txt``), and revision B's synthesis follows
+revision A's (``SYNTH_FOLLOWS_BASE`` in the ECO's settings; commits 2ca00f1
+and 8d4c7fc): 211 of the 232 operators of the patched RTL were built as in
+revision A. Revision A's netlist came out the same byte for byte with the
+choices written (md5 c8a65791), and so did both DEFs (90ec078c and
+5e8914f1), since the ECO stage does not read the new netlist. Revision B's
+netlist is now md5 3cfd257a (67,029 cells by the sign-off command's count).
+On it the check proves all it compares:
+
+* eco2-equiv-like (``--only equiv``, working tree before 8d4c7fc, the same
+  netlist): 6 of 6 items, 237 s.
+* release-f (``--release``, 41ef641) and signoff-10 (clean ``make
+  signoff`` of 541a737): equiv 6 of 6, "8141 of 8141 registers' next states
+  proved equal to the synthesised netlist", 725 outputs, 8,133 registers'
+  clocks and resets, 1,746 macro inputs.
+
+The pending row was withdrawn at 541a737, and ``signoff/pending`` is empty
+again. The own proof (``make GRADE=1300 ECO=eco2 equiv-rtl``) still runs in
+``make signoff`` and CI, now through the new netlist.
 
 DRC windows
 -----------

@@ -44,35 +44,35 @@ layout is eco2-s8b (DEF md5 5e8914f1), built at commit 8991f94 and again,
 equal, at 4d8c72e (`runs/eco_2.rst`). Release 1.1 and revision A are
 unchanged.
 
-Revision B is not signed off: the recording run of its configuration
-(signoff-1300-eco2a, `make GRADE=1300 ECO=eco2 signoff-level
-SIGNOFF_ARGS=--record` at 4d8c72e) ended in **SIGNOFF FAIL** with 28 checks
-passed and `equiv` failed, every own check passing. The sign-off command's
-gate-to-gate equivalence check leaves the next state of one CRC register
-(`g_plane[6].u_plane.u_transmit.crc[20]`) undecided between the routed
-netlist, which keeps revision A's CRC logic, and the fresh synthesis of the
-patched RTL; its proof stops at a fixed conflict limit that `patience` does
-not raise. The item is listed in `signoff/pending` as a 'tool:' row, so
-that the command's verdict on revision B is **SIGNOFF OPEN**, and the
-project's own proof (`make GRADE=1300 ECO=eco2 equiv-rtl`, the equivalence
-tool on the routed netlist against the patched RTL, register by register)
-stands in. The release run (`signoff run signoff/sayama_txs-1300-eco2.toml
---release`, run release-e) cannot pass while an item is open.
+Revision B is signed off. `make signoff` on a fresh checkout of 541a737
+with an empty build folder (run signoff-10, `runs/signoff_10.rst`, 1 h 6
+min) rebuilt release 1.0, 1.1, revision A and revision B with their DEFs
+equal byte for byte to theirs (md5 7cc69c77, 31e8d1b2, 90ec078c and
+5e8914f1), and ended in **SIGNOFF PASS** for release 1.1 and for revision B
+(30 checks each, both records matched), with every own check of both
+passing. The release run of revision B (`signoff run
+signoff/sayama_txs-1300-eco2.toml --release`, run release-f at 41ef641)
+ended in **SIGNOFF PASS** against the record of signoff-1300-eco2a (17 of 17
+figures matched). `signoff/pending` is empty.
 
-`make signoff` on a fresh checkout of 8ff7a9a with an empty build folder
-(run signoff-9, `runs/signoff_9.rst`, 1 h 19 min) rebuilt release 1.0, 1.1,
-revision A and revision B with their DEFs equal byte for byte to theirs
-(md5 7cc69c77, 31e8d1b2, 90ec078c and 5e8914f1), and ended in **SIGNOFF
-PASS** for release 1.1 (30 checks, its record matched) and **SIGNOFF OPEN**
-for revision B (29 checks passed, its record of 15 figures matched, `equiv`
-open on its 'tool:' row), with every own check of both passing. After it,
-commit f419310 strengthened revision B's tests against a mutant of the
-patched decode that a further draw left alive (`runs/eco_2.rst`); on
-f419310 the sign-off command's bench (16 of 16), coverage, gatesim (24 of
-24), the default mutant draw (30 of 30, 18 of 20) and that further draw
-(now catching it) were run again (runs eco2-fn-default and
-eco2-fn-seed2). CI (`.ci/run` on a clean clone with an empty HOME)
-passed on 1bd55a7 in 23 minutes, and on f419310, with the strengthened tests, in 16 minutes.
+Before that, the sign-off command's equivalence check had left the next
+state of one CRC register (`g_plane[6].u_plane.u_transmit.crc[20]`)
+undecided (recording run signoff-1300-eco2a at 4d8c72e, and signoff-9 and
+release-e at 8ff7a9a), and the item stood in `signoff/pending` as a fault of
+the check. The cause was the project's: the routed netlist keeps revision
+A's logic wherever the patch leaves it alone, while the synthesis of the
+patched RTL had built it afresh, so the check compared two forms of the
+same CRC (review row E8). Synthesis now records its operator choices, and
+revision B's synthesis follows revision A's (commits 2ca00f1, 8d4c7fc);
+revision A's netlist and both layouts are unchanged by it, and the check
+proves every register (`runs/eco_2.rst`).
+
+Commit f419310 strengthened revision B's tests against a mutant of the
+patched decode that a further draw had left alive (`runs/eco_2.rst`); the
+sign-off command's bench (16 of 16), coverage, gatesim (24 of 24) and
+mutants (30 of 30, 18 of 20) pass on those tests in signoff-10. CI
+(`.ci/run` on a clean clone with an empty HOME) passed on f419310 in 16
+minutes; its run on this release's commits is in `runs/README.rst`.
 
 Release 1.2 added the 1.3 GHz grade, `sayama_txs-1300`: release 1.1's
 function synthesized and laid out anew at 769.2 ps in release 1.1's outline,
@@ -85,7 +85,8 @@ release 1.2 on a fresh checkout of a7c301b (signoff-8, 1 h 39 min) ended in
 records matched) with every own check passing, as did the release run of
 the grade (release-d). `make signoff-1300` still signs off revision A alone;
 `make signoff` now rebuilds revision A, checks that its DEF equals release
-1.2's (md5 90ec078c), and signs off release 1.1 and revision B.
+1.2's (md5 90ec078c), and signs off release 1.1 and revision B; `make
+signoff-1300-eco2` signs off revision B alone.
 
 Release 1.1 was signed off by run signoff-5 at commit 19b71a8 and the release
 run release-c at 9fa30cf, and release 1.0 by signoff-4 and release-b;
@@ -103,8 +104,9 @@ R18; the grade needed no RTL change.
 Release 1.1's figures come from signoff-5 (commit 19b71a8), revision A's
 from signoff-7 (commit 3a4783f), repeated exactly by signoff-1300f,
 release-d and signoff-8 (a7c301b) on the same layout files, and revision
-B's from signoff-1300-eco2a (commit 4d8c72e, layout eco2-s8b), unless a row
-names another run.
+B's from signoff-1300-eco2a (commit 4d8c72e, layout eco2-s8b), repeated
+exactly by release-f (41ef641) and signoff-10 (541a737) on the same layout
+files, unless a row names another run.
 
 | Target | Specification | 1.2 GHz, release 1.1 | 1.3 GHz grade, revision A | 1.3 GHz grade, revision B |
 |---|---|---|---|---|
@@ -130,7 +132,7 @@ names another run.
 | Router DRC, unrouted nets | none | 0, 0 | 0, 0 | 0, 0 |
 | Kit DRC and LVS (sign-off decks) | clean | no marker beyond the stock rules in 202 of the die's 304 windows over 7 draws; LVS 7 of 7 | no marker beyond the stock rules in the 61 windows of one draw; LVS 7 of 7 | no marker beyond the stock rules in 227 of the 304 windows over 10 draws, 80 of the 100 that the revision touches; LVS 7 of 7 |
 | Held to its start (frozen check) | ECO: release 1.0's ports, pins, placement, tree and goals; grade: release 1.1's ports, pins, pin order, outline | 54 cells added (at most 100), 0 removed, 156 nets rerouted (at most 180) | ports, pins, pin order and outline unchanged | 0 cells added, removed, moved or resized; 170 nets rerouted (at most 170); base layers, ports, pins, pin order, outline, V6 to M9 and the clock tree unchanged but for the two spare flops excepted |
-| Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps | proved equal to the patched RTL (own proof); the sign-off command's gate-to-gate check leaves one CRC register undecided ('tool:' row) |
+| Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps; the sign-off command's check proves it equal to the followed synthesis (signoff-10, release-f) |
 | Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 (504 to 522 flip-flops) | 16 of 16 (505 to 509 flip-flops) | 16 of 16 (505 to 509 flip-flops; chains 7, 12 and 14 one longer) |
 | Hand-off views read back in a fresh timing session | the gate's worst slack within 1 ps | equal at 0.1 ps, both modes at SS and FF | equal at 0.1 ps, both modes at SS and FF | equal, both modes at SS and FF |
 | Port groups of the timing model in the top's wrapper, SS and FF | no negative slack | every group met; scan outputs' setup at SS +9.1 ps | every group met; least: hold at FF on `pb_req_out` +2.9 ps, `axil_out` +4.7 ps | every group met; least: hold at FF on `pb_req_out` +2.9 ps, `axil_out` +6.4 ps |
@@ -144,11 +146,6 @@ names another run.
 
 Open:
 
-- Revision B is not signed off: the sign-off command's equivalence check
-  leaves one register of plane 6's CRC undecided (run signoff-1300-eco2a;
-  `signoff/pending` lists it as a 'tool:' row and the own proof of the
-  routed netlist against the patched RTL stands in), so its verdict is
-  SIGNOFF OPEN and its release run cannot pass (`runs/eco_2.rst`).
 - Revision B's DRC rests on ten draws of the sign-off deck: 80 of the 100
   windows that hold a changed wire or a spare it took were checked, all
   clean; the 20 others were never drawn, 19 of them over SRAM macros
