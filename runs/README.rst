@@ -230,6 +230,14 @@ Function runs of the sign-off command:
      - lock, design, bench, mutants; bench in both simulators; X check
      - all pass; mutants 30 of 30 and 18 of 20 in control logic
 
+   * - ci-eco2-follow (``.ci/run`` in a fresh clone, empty HOME)
+     - 41ef641
+     - the whole test command (``make ci``): function checks of the four
+       source sets, release 1.0's layout and checks, ECO 1, revision A and
+       revision B with their gates, equivalence proofs and bad-input runs
+     - passes in 19 min; revision B's netlist md5 3cfd257a and DEF 5e8914f1,
+       as in the working tree
+
 .. _function-1: function_1.rst
 .. _bench-1: bench_1.rst
 

@@ -72,7 +72,8 @@ patched decode that a further draw had left alive (`runs/eco_2.rst`); the
 sign-off command's bench (16 of 16), coverage, gatesim (24 of 24) and
 mutants (30 of 30, 18 of 20) pass on those tests in signoff-10. CI
 (`.ci/run` on a clean clone with an empty HOME) passed on f419310 in 16
-minutes; its run on this release's commits is in `runs/README.rst`.
+minutes, and on 41ef641, with revision B's followed synthesis, in 19
+minutes (run ci-eco2-follow).
 
 Release 1.2 added the 1.3 GHz grade, `sayama_txs-1300`: release 1.1's
 function synthesized and laid out anew at 769.2 ps in release 1.1's outline,
