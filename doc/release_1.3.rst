@@ -186,10 +186,10 @@ buildable.
 Open items
 ----------
 
-- Revision B's DRC: ten draws of the sign-off deck checked 227 of the die's
-  304 windows, 80 of the 100 that hold a changed wire or a spare that the
-  revision took, all without a marker beyond the stock rules; the 20 others
-  were never drawn, 19 of them over SRAM macros (``runs/eco_2.rst``).
+- Revision B's DRC: 14 draws of the sign-off deck checked 235 of the die's
+  304 windows, 83 of the 100 that hold a changed wire or a spare that the
+  revision took, all without a marker beyond the stock rules; the 17 others,
+  all over SRAM macros, were never drawn (``runs/eco_2.rst``).
 - The crossing branch of clk_core lies at a mean of 415.3 ps, 0.3 ps over
   the plan's 410 to 415 ps (revision A: 415.1 ps); the new crossing
   register sits at 414.1 ps, inside the window.

@@ -345,6 +345,11 @@ later whole runs of each configuration are held to them.
      - drc 3 of 3 in each; 227 of 304 windows, 80 of the 100 that the
        revision touches
      - none
+   * - eco2-drc-seed10 to 13 (``--only drc --seed N``)
+     - eco2-s8b, c24d0c9
+     - drc 3 of 3 in each; with seeds 0 to 9, 235 of 304 windows, 83 of the
+       100 that the revision touches
+     - none
    * - eco2-equiv-a, eco2-equiv-b (``--only equiv``)
      - eco2-s8b, 4d8c72e
      - the same undecided register; with the pending row, equiv open

@@ -373,9 +373,10 @@ DRC windows
 The revision touches 100 of the die's 304 DRC windows (``scripts/
 eco_squares.py`` on the final DEF, the revision's net list and the stage
 reports: the squares under a spare it took or a wire of a net it changed).
-The drc check was run alone with seeds 0 to 9 on the revision's GDS
+The drc check was run alone with seeds 0 to 13 on the revision's GDS
 (``signoff run signoff/sayama_txs-1300-eco2.toml --only drc --seed N -j 3``,
-runs eco2-drc-seed0 to 9), each passing with no marker beyond the stock
+runs eco2-drc-seed0 to 9 at 4d8c72e and eco2-drc-seed10 to 13 at c24d0c9,
+on the same GDS), each passing with no marker beyond the stock
 rules, and ``scripts/drc_windows.py --touched`` counted the windows:
 
 .. list-table::
@@ -414,14 +415,28 @@ rules, and ``scripts/drc_windows.py --touched`` counted the windows:
    * - 9
      - 8
      - 227
+   * - 10
+     - 3
+     - 230
+   * - 11
+     - 3
+     - 233
+   * - 12
+     - 0
+     - 233
+   * - 13
+     - 2
+     - 235
 
-80 of the 100 touched windows were checked. The 20 never drawn, by column
-and line of the 16 by 19 grid: column 2, lines 9, 11, 12, 13, 14, 17 and
-18; column 5, lines 1, 3, 4, 5, 6, 7, 9, 10, 13, 14, 15 and 16; column 6,
-line 2. All but the last lie over SRAM macros (more than 30% of the window),
-which the draw seldom picks since it favours windows with many wires; the
-revision's wires cross them above the macros' own layers. The last seeds added five to eight
-windows each, so the draws were stopped there.
+After ten draws 80 of the 100 touched windows had been checked; seeds 10 to
+13 added three more (column 5, lines 4 and 13, and column 6, line 2), so 83
+were checked. The 17 never drawn, by column and line of the 16 by 19 grid:
+column 2, lines 9, 11, 12, 13, 14, 17 and 18; column 5, lines 1, 3, 5, 6,
+7, 9, 10, 14, 15 and 16. All lie over SRAM macros (more than 30% of the
+window), which the draw seldom picks since it favours windows with many
+wires; the revision's wires cross them above the macros' own layers. The
+last four seeds added zero to three windows each, so the draws were stopped
+there.
 
 Mutants of the patched units
 ----------------------------

@@ -131,7 +131,7 @@ files, unless a row names another run.
 | Static IR drop on the workload, fed at the bump sites (estimate) | 3% per rail | 1.71% VDD, 2.05% VSS | 1.90% VDD, 2.21% VSS | 1.90% VDD, 2.21% VSS |
 | Power on the sustained workload (estimate: typical-only macro views) | | 117.9 mW, 94.9 mW in the macros | 128.8 mW, 102.6 mW in the macros | 128.8 mW, 102.6 mW in the macros |
 | Router DRC, unrouted nets | none | 0, 0 | 0, 0 | 0, 0 |
-| Kit DRC and LVS (sign-off decks) | clean | no marker beyond the stock rules in 202 of the die's 304 windows over 7 draws; LVS 7 of 7 | no marker beyond the stock rules in the 61 windows of one draw; LVS 7 of 7 | no marker beyond the stock rules in 227 of the 304 windows over 10 draws, 80 of the 100 that the revision touches; LVS 7 of 7 |
+| Kit DRC and LVS (sign-off decks) | clean | no marker beyond the stock rules in 202 of the die's 304 windows over 7 draws; LVS 7 of 7 | no marker beyond the stock rules in the 61 windows of one draw; LVS 7 of 7 | no marker beyond the stock rules in 235 of the 304 windows over 14 draws, 83 of the 100 that the revision touches; LVS 7 of 7 |
 | Held to its start (frozen check) | ECO: release 1.0's ports, pins, placement, tree and goals; grade: release 1.1's ports, pins, pin order, outline | 54 cells added (at most 100), 0 removed, 156 nets rerouted (at most 180) | ports, pins, pin order and outline unchanged | 0 cells added, removed, moved or resized; 170 nets rerouted (at most 170); base layers, ports, pins, pin order, outline, V6 to M9 and the clock tree unchanged but for the two spare flops excepted |
 | Routed netlist equal to the RTL (equivalence checker, functional mode) | proved | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps | proved equal to the patched RTL in two steps; the sign-off command's check proves it equal to the followed synthesis (signoff-10, release-f) |
 | Scan chains shift intact on the routed netlist | 16 chains | 16 of 16 (504 to 522 flip-flops) | 16 of 16 (505 to 509 flip-flops) | 16 of 16 (505 to 509 flip-flops; chains 7, 12 and 14 one longer) |
@@ -147,10 +147,10 @@ files, unless a row names another run.
 
 Open:
 
-- Revision B's DRC rests on ten draws of the sign-off deck: 80 of the 100
+- Revision B's DRC rests on 14 draws of the sign-off deck: 83 of the 100
   windows that hold a changed wire or a spare it took were checked, all
-  clean; the 20 others were never drawn, 19 of them over SRAM macros
-  (listed in `runs/eco_2.rst`).
+  clean; the 17 others, all over SRAM macros, were never drawn (listed in
+  `runs/eco_2.rst`).
 - Revision B's crossing branch of clk_core lies at a mean of 415.3 ps, 0.3 ps
   over the plan's 410 to 415 ps (revision A: 415.1 ps); its new crossing
   register is at 414.1 ps.
