@@ -170,9 +170,12 @@ module txs_tb;
       if (t >= div2_lo[i] - 6 && t <= div2_hi[i] + 30) return 1;
     return 0;
   endfunction
-  function automatic bit cell_may_be_lost(longint t);
-    for (int i = div2_lo.size() - 1; i >= 0 && div2_hi[i] + 40 >= t; i--)
-      if (t >= div2_lo[i] - 96 && t <= div2_hi[i] + 40) return 1;
+  // only a requested cell whose beats can run into a div2 reset may be lost:
+  // its last beat comes at most 2*16 + 14 cycles after the launch, and no
+  // request leaves once the domain is in reset
+  function automatic bit request_may_be_cut(longint launch);
+    for (int i = div2_lo.size() - 1; i >= 0 && div2_hi[i] + 40 >= launch; i--)
+      if (launch >= div2_lo[i] - 50 && launch <= div2_hi[i] + 12) return 1;
     return 0;
   endfunction
 
@@ -287,6 +290,7 @@ module txs_tb;
   endfunction
 
   bit     pb_spurious = 0;
+  bit     pb_idle_junk = 0;
   int     requests = 0;
 
   // slot tracker
@@ -574,6 +578,8 @@ module txs_tb;
           void'(pbq_voq[p].pop_front());
           void'(pbq_seq[p].pop_front());
         end
+        // a beat with no request waiting: none presented, none in flight
+        if (pb_idle_junk && pb_req_valid[p] !== 1'b1 && pbq_start[p].size() == 0) valid = 1'b1;
         if (pbq_start[p].size() > 0 && pbq_start[p][0] <= now + 1) begin
           automatic int b = int'((now + 1 - pbq_start[p][0]) / 2);
           valid = 1'b1;
@@ -841,6 +847,7 @@ module txs_tb;
       begin
         int voq = 4 * d + seen;
         bit found = 0;
+        longint launch = -1;
         exp_voq[p][k] = voq;
         exp_seq[p][k] = sent_seq[voq];
         sent_seq[voq]++;
@@ -849,6 +856,7 @@ module txs_tb;
         for (int j = 0; j < rq_launch[p].size(); j++) begin
           if (!found && rq_launch[p][j] > t + 2 && rq_launch[p][j] <= t + 6) begin
             found = 1;
+            launch = rq_launch[p][j];
             if (rq_voq[p][j] != voq)
               fail($sformatf("plane %0d position %0d requested VOQ %0d, header says %0d",
                              p, k, rq_voq[p][j], voq));
@@ -860,16 +868,8 @@ module txs_tb;
             rq_seq[p].delete(j);
           end
         end
-        exp_lost_ok[p][k] = cell_may_be_lost(t);
-        if (!found) begin
-          if (exp_lost_ok[p][k]) begin
-            // picked, then its request was cleared: the packet buffer still
-            // holds the cell at its head
-            if (pb_head[voq] == exp_seq[p][k]) pb_head[voq]++;
-          end else begin
-            fail($sformatf("no request for plane %0d position %0d (VOQ %0d)", p, k, voq));
-          end
-        end
+        exp_lost_ok[p][k] = found && request_may_be_cut(launch);
+        if (!found) fail($sformatf("no request for plane %0d position %0d (VOQ %0d)", p, k, voq));
         if (k == 0 && r3_watch_seq[p].size() > 0 && r3_watch_seq[p][0] == cur_seq &&
             r3_watch_voq[p][0] == voq) begin
           void'(r3_watch_seq[p].pop_front());
@@ -1993,6 +1993,7 @@ module txs_tb;
     wait_valid_table();
     bg_enq = 1;
     bg_cells_max = 8;
+    pb_idle_junk = 1;
     wait_slots(4);
     if (cur_g != 66 && stg_g != 66) fail($sformatf("guard %0d with one cell and PB_LATENCY 16", cur_g));
     for (int n = 1; n <= 9; n++) begin
@@ -2014,6 +2015,7 @@ module txs_tb;
       end
     end
     bg_enq = 0;
+    pb_idle_junk = 0;
   endtask
 
   // tables drawn from six destinations with light traffic that lets the VOQs
