@@ -69,6 +69,7 @@ module sayama_txs #(
   logic       rst_core_div2;
   logic       rst_core_div4;
   logic       rst_div2_core;
+  logic       div2_reset_seen;
   logic       align_mismatch;
   logic       align_clear;
 
@@ -91,6 +92,7 @@ module sayama_txs #(
     .rst_core_div2  (rst_core_div2),
     .rst_core_div4  (rst_core_div4),
     .rst_div2_core  (rst_div2_core),
+    .div2_reset_seen(div2_reset_seen),
     .align_mismatch (align_mismatch)
   );
 
@@ -243,7 +245,7 @@ module sayama_txs #(
   txs_sequencer #(.NUM_PLANES(P)) u_sequencer (
     .core_clk           (core_clk),
     .rst_core           (rst_core),
-    .rst_div2_core      (rst_div2_core),
+    .div2_reset_seen    (div2_reset_seen),
     .frame_phase        (frame_phase),
     .cfg_guard_cycles   (cfg_guard_cycles),
     .cfg_cells_per_slot (cfg_cells_per_slot),
@@ -335,6 +337,7 @@ module sayama_txs #(
       .rst_div2        (rst_div2),
       .rst_core_div2   (rst_core_div2),
       .rst_div2_core   (rst_div2_core),
+      .div2_reset_seen (div2_reset_seen),
       .frame_phase     (frame_phase),
       .scan_en         (scan_en),
       .cfg_quantum     (cfg_quantum),

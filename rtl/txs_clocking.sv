@@ -17,6 +17,7 @@ module txs_clocking (
   output logic       rst_core_div2,
   output logic       rst_core_div4,
   output logic       rst_div2_core,
+  output logic       div2_reset_seen,
   output logic       align_mismatch
 );
 
@@ -37,6 +38,11 @@ module txs_clocking (
   logic       div4_reset_early;
   logic       div2_pin_released;
   logic       div4_pin_released;
+  logic       div2_pin_reset_early;
+  logic       div2_pin_reset;
+  logic       div4_pin_reset_early;
+  logic       div4_pin_reset;
+  logic [5:0] align_wait;
   logic       core_reset_frame;
   logic       mismatch_next;
   logic       mismatch_held;
@@ -65,7 +71,7 @@ module txs_clocking (
 
   // divider and align strobe
   assign align_rise = align_sample & ~align_last;
-  assign align_window = rst_core & ~div2_pin_released & ~div4_pin_released;
+  assign align_window = rst_core & align_wait[5];
   assign align_conflict = align_rise & ~align_window & (phase_count != 2'd2);
   assign phase_next = (align_rise & align_window) ? 2'd3 : phase_count + 2'd1;
   assign frame_phase = phase_count;
@@ -80,17 +86,13 @@ module txs_clocking (
   end
 
   // the clock sources are registers of their own, so no gate sits between
-  // them and the muxes. they are written with blocking assignments so that in
-  // simulation the divided edges come before the core registers update, as
-  // they do in the balanced tree. nothing else reads them. no core register
-  // that a divided register samples changes at a divided edge, so a netlist
-  // with plain flip-flops here simulates the same.
-  // verilator lint_off BLKSEQ
-  always_ff @(posedge core_clk) begin
-    div2_source = ~phase_next[0];
-    div4_source = ~phase_next[1];
-  end
-  // verilator lint_on BLKSEQ
+  // them and the muxes
+  txs_clock_source u_source (
+    .clk        (core_clk),
+    .phase_next (phase_next),
+    .div2_source(div2_source),
+    .div4_source(div4_source)
+  );
 
   // the clear pulse from the div2 domain lasts two core cycles. it is taken
   // only in the even phase, so that its second cycle cannot clear a mismatch
@@ -141,9 +143,11 @@ module txs_clocking (
     .q      (div4_released)
   );
 
-  // the align window sees the divided resets through core-clock synchronizers
-  // of their own, because the divided clocks are unknown until the first
-  // alignment in a four-state start
+  // The align window sees the divided reset pins through core-clock
+  // synchronizers of their own, because the divided clocks are unknown until
+  // the first alignment in a four-state start. It opens six core cycles
+  // after both retimed pins are low, by when both divided resets have taken
+  // hold, so every divided cycle that a load shortens lies inside them.
   txs_sync u_div2_align_sync (
     .clk    (core_clk),
     .clear_n(rst_div2_n),
@@ -159,10 +163,27 @@ module txs_clocking (
   );
 
   always_ff @(posedge core_clk) begin
+    div2_pin_reset_early <= ~div2_pin_released;
+    div2_pin_reset <= div2_pin_reset_early;
+    div4_pin_reset_early <= ~div4_pin_released;
+    div4_pin_reset <= div4_pin_reset_early;
+  end
+
+  always_ff @(posedge core_clk) begin
+    align_wait[0] <= div2_pin_reset & div4_pin_reset;
+    for (int k = 1; k < 6; k++) begin
+      align_wait[k] <= align_wait[k-1] & div2_pin_reset & div4_pin_reset;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     core_reset_early <= ~core_released;
     rst_core <= core_reset_early;
     rst_div2_core <= rst_div2;
   end
+
+  // picks stop as soon as the core domain sees the div2 reset pin
+  assign div2_reset_seen = div2_pin_reset | rst_div2_core;
 
   always_ff @(posedge div2_clk) begin
     div2_reset_early <= ~div2_released;

@@ -10,6 +10,7 @@ module txs_plane
   input  logic                       rst_div2,
   input  logic                       rst_core_div2,
   input  logic                       rst_div2_core,
+  input  logic                       div2_reset_seen,
   input  logic [1:0]                 frame_phase,
   input  logic                       scan_en,
   input  logic [31:0]                cfg_quantum,
@@ -66,7 +67,7 @@ module txs_plane
   ) u_words (
     .core_clk        (core_clk),
     .rst_core        (rst_core),
-    .rst_div2_core   (rst_div2_core),
+    .div2_reset_seen (div2_reset_seen),
     .frame_phase     (frame_phase),
     .cfg_quantum     (cfg_quantum),
     .cfg_decay_shift (cfg_decay_shift),

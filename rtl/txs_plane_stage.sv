@@ -102,8 +102,12 @@ module txs_plane_stage #(
     end
   end
 
+  // A pick can be made before the div2 reset pin is seen, so its request can
+  // fall due after that reset takes hold. The div2 reset leaves the request
+  // registers alone: the request still leaves and its cell is lost as a
+  // requested one, and no pick follows it until the reset ends.
   always_ff @(posedge div2_clk) begin
-    if (rst_div2 || rst_core_div2) begin
+    if (rst_core_div2) begin
       request_out <= 1'b0;
       request_voq <= 10'd0;
     end else begin
@@ -112,8 +116,14 @@ module txs_plane_stage #(
     end
   end
 
-  assign pb_req_valid = request_out && !rst_div2 && !rst_core_div2;
+  assign pb_req_valid = request_out && !rst_core_div2;
   assign pb_req_voq = request_voq;
+
+  // a request counts as waiting from the div2 cycle that presents it, so a
+  // beat taken at the edge that launches it is not one of its cell's
+  logic request_presented;
+
+  assign request_presented = pb_req_valid && !frame_odd;
 
   // beat capture
   logic         beat_clk;
@@ -192,7 +202,7 @@ module txs_plane_stage #(
       outstanding <= 3'd0;
       beat_index <= 3'd0;
     end else begin
-      outstanding <= outstanding + {2'd0, request_first} - {2'd0, cell_done};
+      outstanding <= outstanding + {2'd0, request_presented} - {2'd0, cell_done};
       if (beat_take) begin
         beat_index <= beat_index + 3'd1;
       end

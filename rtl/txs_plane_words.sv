@@ -6,7 +6,7 @@ module txs_plane_words
 ) (
   input  logic                       core_clk,
   input  logic                       rst_core,
-  input  logic                       rst_div2_core,
+  input  logic                       div2_reset_seen,
   input  logic [1:0]                 frame_phase,
   input  logic [31:0]                cfg_quantum,
   input  logic [3:0]                 cfg_decay_shift,
@@ -173,11 +173,12 @@ module txs_plane_words
     end
   end
 
-  // A window that falls in a div2 reset has no pick_valid, so the owner finds
-  // it from the slot counter bits to stop the plane's later positions.
+  // A window that falls in a div2 reset, or just ahead of one, has no
+  // pick_valid, so the owner finds it from the slot counter bits to stop the
+  // plane's later positions.
   logic stop_window;
 
-  assign stop_window = window_owned && ((pick_valid && !(serve && found)) || (rst_div2_core && in_tail));
+  assign stop_window = window_owned && ((pick_valid && !(serve && found)) || (div2_reset_seen && in_tail));
 
   for (genvar j = 0; j < NUM_PLANES; j++) begin : g_stop
     if (j < PLANE) begin : g_never

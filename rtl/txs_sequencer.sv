@@ -5,7 +5,7 @@ module txs_sequencer
 ) (
   input  logic                    core_clk,
   input  logic                    rst_core,
-  input  logic                    rst_div2_core,
+  input  logic                    div2_reset_seen,
   input  logic [1:0]              frame_phase,
   input  logic [9:0]              cfg_guard_cycles,
   input  logic [3:0]              cfg_cells_per_slot,
@@ -428,7 +428,7 @@ module txs_sequencer
 
   assign pick_pos = slot_cycle[6:4];
   assign pick_plane = slot_cycle[3:1];
-  assign pick_valid = pick_valid_q && !rst_div2_core;
+  assign pick_valid = pick_valid_q && !div2_reset_seen;
 
   // reserved maintenance slots; each output is set up one cycle ahead
   logic [1:0]     phase_next;

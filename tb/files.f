@@ -6,6 +6,7 @@ rtl/txs_pkg.sv
 rtl/txs_sync.sv
 rtl/txs_clock_mux.sv
 rtl/txs_clock_gate.sv
+rtl/txs_clock_source.sv
 rtl/txs_clocking.sv
 rtl/txs_sram_256x64.sv
 rtl/txs_sram_256x128.sv

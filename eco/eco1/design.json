@@ -8,6 +8,7 @@
     "build/sayama_txs-eco1/source/rtl/txs_sram_256x64.sv",
     "build/sayama_txs-eco1/source/rtl/txs_sram_256x128.sv",
     "build/sayama_txs-eco1/source/rtl/txs_sram_128x64.sv",
+    "build/sayama_txs-eco1/source/rtl/txs_clock_source.sv",
     "build/sayama_txs-eco1/source/rtl/txs_clocking.sv",
     "build/sayama_txs-eco1/source/rtl/txs_axil.sv",
     "build/sayama_txs-eco1/source/rtl/txs_enqueue.sv",
