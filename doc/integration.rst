@@ -24,17 +24,17 @@ The block makes clk_div2 and clk_div4 itself and gives no clock output. The
 neighbours on clk_div2 (packet buffer, ingress processor, AXI4-Lite master)
 and on clk_div4 (schedule controller) run from the chip's own dividers, whose
 phase the chip's divider-align strobe sets. The same strobe must reach
-``div_align`` while all three reset inputs of the block are low, so that the
-block's dividers take the same phase. Port budgets on the divided interfaces
-are counted from the block's own divided clocks, whose insertion is built to
-a mean of 450 ps to match the neighbours.
+``div_align`` during the block's resets (see Resets), so that the block's
+dividers take the same phase. Port budgets on the divided interfaces are
+counted from the block's own divided clocks, whose insertion is built to a
+mean of 450 ps to match the neighbours.
 
 ``div_align`` is sampled by a clk_core register with no synchronizer, so the
 strobe must come from logic on clk_core. Its input budget is 375 ps from the
 core clock's mean arrival at the sampling register. The divided clocks rise
 two core edges after the edge that samples the strobe high (interface
-document, Clocks). The insertion of each clock varies by about 5 ps from one
-layout to the next (see Known limitations).
+document, Clocks and the frame). The insertion of each clock varies by about
+5 ps from one layout to the next (see Known limitations).
 
 
 Resets
@@ -43,9 +43,10 @@ Resets
 ``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` are asynchronous, active low
 and synchronized inside. Each must stay low for at least 8 clk_div4 cycles
 (26.7 ns). To align the dividers, assert all three, give one rising edge on
-``div_align`` while they are low, then release them. After the core reset the
-block needs 256 core cycles to clear its occupancy banks before
-``enq_ready`` rises, and a table load and swap before any plane carries cells.
+``div_align`` while they are low, timed as the interface document states
+(Clocks and the frame), then release them. After the core reset the block
+needs 256 core cycles to clear its occupancy banks before ``enq_ready`` rises,
+and a table load and swap before any plane carries cells.
 
 
 Test

@@ -24,13 +24,39 @@ has no reset and runs through every reset. ``clk_div2`` (600 MHz) and
 to 3 form one *frame*, which is also one ``clk_div4`` cycle. ``clk_div2``
 rises at the start of phases 0 and 2.
 
-``div_align`` is sampled on ``clk_core``. A rising edge of the sampled strobe
-while all three synchronized resets are asserted loads the counter so that the
-core edge after the next one starts phase 0, that is, the divided clocks rise
-two core edges after the edge that samples the strobe high. Outside that
-window a rising edge whose load would change the counter is ignored and sets
-the sticky bit ``STATUS.align_mismatch``. A rising edge that agrees with the
-counter changes nothing.
+``div_align`` is sampled on ``clk_core``. S is the core edge that samples a
+rising edge of the strobe (``div_align`` low at the edge before, high at S).
+A rising edge is taken when S lies in the load window, and it loads the
+counter so that S+2 starts phase 0, that is, the divided clocks rise two core
+edges after the edge that samples the strobe high. At S+1, where the load
+acts, the core, div2 and div4 resets are all asserted, so every divided cycle
+that the load shortens lies inside them.
+
+For a reset input, F is the first ``clk_core`` edge after the input falls and
+R the first after it rises. S lies in the window when it is at or after both
+opening edges and at or before both closing edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset input
+     - Window opens at
+     - Window closes at
+   * - rst_core_n
+     - F+1
+     - R+2
+   * - rst_div2_n, rst_div4_n
+     - F+7 of the input that falls later
+     - R+3 of the input that rises earlier
+
+``div_align`` must rise at least eight ``clk_core`` cycles after the last of
+the three reset inputs falls, and all three must stay low until at least one
+``clk_core`` cycle after it rises.
+
+Outside the window a rising edge whose load would change the counter is
+ignored and sets the sticky bit ``STATUS.align_mismatch``. While the core
+reset is asserted such an edge sets nothing. A rising edge that agrees with
+the counter changes nothing.
 
 A testbench that needs to know the phase aligns the dividers with
 ``div_align`` during reset.
@@ -163,8 +189,8 @@ accepted in that cycle is lost with all other counts.
 Each accepted descriptor adds ``cells`` to the occupancy and to the recent
 arrivals of its VOQ. Where the VOQ is counted is free for the testbench to
 ignore except for one bound: a descriptor accepted at a ``clk_div2`` edge
-counts toward a pick made at or after the fourth ``clk_div2`` edge that
-follows it.
+counts toward every pick whose window starts at or after the fourth
+``clk_div2`` edge that follows it.
 
 
 Occupancy words
@@ -218,9 +244,10 @@ holds 16 bits for each plane, plane ``p`` in bits ``[16p+15:16p]``.
      - ignored
 
 A frame of the schedule is ``FRAME.slots`` + 1 slots, numbered 0 upward.
-``FRAME.slots`` is taken when the read-ahead selects the entry of slot s+1,
-in cycle G-2 of slot s-1.
-Bits of planes at and above P are ignored.
+``FRAME.slots`` is taken when the read-ahead selects the entry of slot s+1, in
+cycle G-2 of slot s-1. After the entry of slot ``FRAME.slots``, or of any
+higher number, the read-ahead selects entry 0. Bits of planes at and above P
+are ignored.
 
 
 Slots and lanes
@@ -330,8 +357,8 @@ A pick looks at the four VOQs of the destination:
 3. Otherwise the position stays empty.
 
 A pick takes one from the picked class's occupancy and deficit. A class whose
-occupancy reaches 0 has its deficit set to 0. No pick is made while the div2
-reset is asserted.
+occupancy reaches 0 has its deficit set to 0. Picks stop in a div2 reset
+(see Resets).
 
 A picked position sends one request on its plane's ``pb_req_valid`` and
 ``pb_req_voq``, at one of the first two ``clk_div2`` edges after its pick
@@ -340,10 +367,16 @@ apart, and requests for the same VOQ from co-granted planes leave in window
 order, never in the same cycle.
 
 The packet buffer returns each requested cell as eight consecutive beats with
-``pb_cell_valid`` high, starting exactly ``PB_LATENCY`` ``clk_div2`` cycles
-after the request (``CONFIG.pb_latency``, 2 to 16; values outside are taken
-as the nearest bound), in request order, and the head cell of the VOQ each
-time. Beats that arrive with no request waiting are ignored.
+``pb_cell_valid`` high, starting a fixed number of ``clk_div2`` cycles after
+the request, from 2 up to ``PB_LATENCY`` (``CONFIG.pb_latency``, 2 to 16;
+values outside are taken as the nearest bound), in request order, and the
+head cell of the VOQ each time. The reset value of ``CONFIG.pb_latency``
+serves every such packet buffer.
+
+Beats that arrive with no request waiting are ignored. A request is waiting
+from the ``clk_div2`` cycle in which ``pb_req_valid`` presents it until its
+cell's eighth beat, so a beat sampled at the ``clk_div2`` edge where a request
+is launched is not one of its cell's.
 
 
 Ownership and forwarding
@@ -386,33 +419,39 @@ its frame, after every update looked up at phase 0 of that frame.
 
 Each visit gives one word on the output, ``sched_out_valid`` high for one
 ``clk_div4`` cycle with ``sched_out_data`` holding the estimate of class c in
-bits ``[16c+15:16c]``. A visit's word leaves at the second ``clk_div4`` edge
-after the visit's frame. Word d of an epoch belongs to destination d, and
+bits ``[16c+15:16c]``. A visit's word is driven from the ``clk_div4`` edge
+that ends the visit's frame, so the controller takes it at the next
+``clk_div4`` edge. Word d of an epoch belongs to destination d, and
 ``sched_out_last`` marks word 255. Words of one epoch may be separated by idle
-cycles. ``sched_out_swap_done`` is high for one ``clk_div4`` cycle when a
-table swap takes effect. All outputs are low while the div4 reset or the core
-reset is asserted.
+cycles. ``sched_out_swap_done`` is high for the ``clk_div4`` cycle that starts
+at the first ``clk_div4`` edge at or after cycle G+1 of the slot in whose
+cycle G-2 the read-ahead selected entry 0 of the new table. All outputs are
+low while the div4 reset or the core reset is asserted.
 
 A table load is 512 words on the input, in ``clk_div4`` cycles where
 ``sched_in_valid`` is high. ``sched_in_first`` marks word 0. Word 2k carries
 entry k's planes 0 to 3 and word 2k+1 its planes 4 to 7. A word before the
 first ``sched_in_first`` is ignored, and a new ``sched_in_first`` restarts the
-load. After word 511 a swap is pending. While a swap is pending, a load that
-starts is refused: its words are ignored and ``REFUSED_LOADS`` counts one.
-Words are ignored while the div4 reset or the core reset is asserted, and
-either reset abandons a load in progress.
+load. After word 511 a swap is pending. Later words are ignored until the next
+``sched_in_first``. While a swap is pending, a load that starts is refused:
+its words are ignored and ``REFUSED_LOADS`` counts one. Words are ignored
+while the div4 reset or the core reset is asserted, and either reset abandons
+a load in progress.
 
 A pending swap takes effect when the sequencer next reads entry 0 for the
-read-ahead, so the first slot of the new table is the first slot 0 whose
-entry is read after the swap is pending. A swap that becomes pending too late
-for that read waits for the next pass. The first swap after the core reset
-sets ``STATUS.table_valid``. The core reset clears the pending swap.
+read-ahead, so the first slot of the new table is the first slot 0 whose entry
+is read after the swap is pending. A swap that becomes pending too late for
+that read waits for the next pass. It is in time when the ``clk_div4`` edge
+that takes word 511 starts cycle G-3, or an earlier cycle, of the slot in
+whose cycle G-2 the read-ahead selects entry 0. The first swap after the core
+reset sets ``STATUS.table_valid``. The core reset clears the pending swap.
 
 
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, byte addresses, one access at a time. Unmapped or
+AXI4-Lite, 32-bit data, byte addresses, one access at a time. A read and a
+write that wait together are served one after the other, in either order. Unmapped or
 unaligned addresses get SLVERR and read 0. Writes to read-only registers are
 ignored and get OKAY. ``wstrb`` selects the bytes that a write changes.
 
@@ -470,16 +509,20 @@ ignored and get OKAY. ``wstrb`` selects the bytes that a write changes.
      - [15:0] epochs completed, wrapping; counts when an epoch's 4,096
        clk_div4 cycles end, well after its word 255
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 Register writes take effect in the core domain by the second core cycle after
 the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used
 as they stand at each pick and visit.
 
 STATUS and the read-only registers from 0x14 to 0x28 are read from other
-domains. An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
-response is formed while the core reset is asserted gets SLVERR and reads 0.
-Since the ready outputs are low during the core reset, this happens only to an
-access accepted in the last cycles before the reset reaches the div2 domain,
-and either response is correct there.
+domains. A read returns a value that the register held in the four core cycles
+before the edge where its response is formed. An accepted read of one of them,
+or a write of 1 to ``align_mismatch``, whose response is formed while the core
+reset is asserted gets SLVERR and reads 0. Since the ready outputs are low
+during the core reset, this happens only to an access accepted in the last
+cycles before the reset reaches the div2 domain, and either response is
+correct there.
 
 The counters, LAST_DESC, SLOT_COUNT and ``active_table`` read 0 after the
 reset of the domain that holds them: LAST_DESC the div2 reset, REFUSED_LOADS
@@ -525,9 +568,10 @@ Resets
 
 Each reset input is synchronized inside the block by two flip-flops with
 asynchronous clear, followed by two flip-flops without, on the domain's own
-clock. Every register of the domain is reset synchronously from the last of
-them, so the whole domain enters and leaves reset on one edge. Each reset
-input must stay low for at least 8 ``clk_div4`` cycles (32 core cycles).
+clock. Every register that the domain's reset clears is reset synchronously
+from the last of them, so the domain enters and leaves reset on one edge. Each
+reset input must stay low for at least 8 ``clk_div4`` cycles (32 core
+cycles).
 
 What each reset does alone:
 
@@ -545,9 +589,13 @@ What each reset does alone:
        and AXI responses already owed are still given.
    * - rst_div2_n
      - Clears the enqueue intake, the packet-buffer interface and the AXI slave
-       with its registers. ``enq_ready``, ``pb_req_valid`` and the AXI outputs
-       are low. No pick is made. Cells requested but not fully returned are
-       lost: their positions send zeros with an inverted check word, and
+       with its registers. ``enq_ready`` and the AXI outputs are low. No pick
+       is made from the second core edge after ``rst_div2_n`` falls until the
+       reset ends. A pick made before that still sends its request, at the
+       latest at the second ``clk_div2`` edge after the edge where the reset
+       takes hold, and ``pb_req_valid`` is otherwise low. Cells requested but
+       not fully returned are lost, including those of such late requests:
+       their positions send zeros with an inverted check word, and
        ``LOST_CELLS`` counts them. Slots keep running.
    * - rst_div4_n
      - Clears the estimator, the epoch and any table load in progress. The

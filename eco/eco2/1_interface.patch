@@ -1,9 +1,9 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -413,8 +413,10 @@
- ---------
+@@ -452,8 +452,10 @@
  
- AXI4-Lite, 32-bit data, byte addresses, one access at a time. Unmapped or
+ AXI4-Lite, 32-bit data, byte addresses, one access at a time. A read and a
+ write that wait together are served one after the other, in either order. Unmapped or
 -unaligned addresses get SLVERR and read 0. Writes to read-only registers are
 -ignored and get OKAY. ``wstrb`` selects the bytes that a write changes.
 +unaligned addresses get SLVERR and read 0. A write to ``REFUSED_LOADS`` or
@@ -13,7 +13,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -426,7 +428,7 @@
+@@ -465,7 +467,7 @@
     * - 0x00
       - ID
       - RO
@@ -22,7 +22,7 @@
     * - 0x04
       - CONFIG
       - RW
-@@ -445,11 +447,11 @@
+@@ -484,11 +486,11 @@
       - [0] sweep_done, [1] table_valid, [2] swap_pending, [3] active_table, [8] align_mismatch (W1C)
     * - 0x14
       - REFUSED_LOADS
@@ -36,7 +36,7 @@
       - [15:0] cells lost to a div2 reset, saturating
     * - 0x1C
       - SLOT_COUNT
-@@ -474,6 +476,66 @@
+@@ -515,6 +517,66 @@
  the write's response is valid. ``QUANTUM`` and ``FRAME.decay_shift`` are used
  as they stand at each pick and visit.
  
@@ -101,12 +101,12 @@
 +clear with every later one.
 +
  STATUS and the read-only registers from 0x14 to 0x28 are read from other
- domains. An accepted read of one of them, or a write of 1 to ``align_mismatch``, whose
- response is formed while the core reset is asserted gets SLVERR and reads 0.
-@@ -548,7 +610,12 @@
-        with its registers. ``enq_ready``, ``pb_req_valid`` and the AXI outputs
-        are low. No pick is made. Cells requested but not fully returned are
-        lost: their positions send zeros with an inverted check word, and
+ domains. A read returns a value that the register held in the four core cycles
+ before the edge where its response is formed. An accepted read of one of them,
+@@ -595,7 +657,12 @@
+        takes hold, and ``pb_req_valid`` is otherwise low. Cells requested but
+        not fully returned are lost, including those of such late requests:
+        their positions send zeros with an inverted check word, and
 -       ``LOST_CELLS`` counts them. Slots keep running.
 +       ``LOST_CELLS`` counts them. Slots keep running. Each plane loses at
 +       most one cell at each core edge, and its lost cells are counted at
