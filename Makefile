@@ -3,11 +3,13 @@ TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
 include flow/$(BLOCK)/config.mk
 
-# An ECO changes the routed database of the release before it. It builds in a
-# results folder of its own, from a copy of the sources with its patches
-# applied (make ECO=eco1 eco-source), while rtl/ and tb/ stay those of that
-# release. ECO 2 changes the 1.3 GHz grade (make GRADE=1300 ECO=eco2), with
-# its patches applied on top of the grade's.
+# An ECO's function is a set of patches in eco/ that make applies to a copy of
+# the sources (make ECO=eco1 eco-source), in a results folder of its own. The
+# two products are laid out from synthesis with their function's patches: the
+# 1.2 GHz product with ECO 1's (make ECO=eco1), the 1.3 GHz grade with ECO 1's
+# and ECO 2's (make GRADE=1300 ECO=eco2). The stages that changed an earlier
+# release's routed database stay in flow/ and run at the commit that the
+# README names.
 ECO ?=
 ECO_NAME := eco1
 GRADE_ECO_NAME := eco2
@@ -26,14 +28,10 @@ endif
 
 SUFFIX := $(if $(GRADE),-$(GRADE))$(if $(ECO),-$(ECO))
 LEVEL := $(BLOCK)$(SUFFIX)
-BASE_RESULTS := build/$(BLOCK)$(if $(GRADE),-$(GRADE))
 PATCH_SET := $(strip $(if $(GRADE),$(GRADE_FUNCTION)) $(ECO))
 SOURCE_ROOT := $(if $(PATCH_SET),build/$(LEVEL)/source,.)
 ifneq ($(PATCH_SET),)
 RTL_SOURCES = $(addprefix $(SOURCE_ROOT)/,$(RTL_FILES))
-endif
-ifneq ($(ECO),)
-export ECO_BASE_REPORTS := $(BASE_RESULTS)/reports
 endif
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -53,7 +51,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: trial-pairs eco-guard-bad eco-spares-bad eco-route-bad signoff signoff-1.0 signoff-1.1 signoff-$(GRADE_NAME) layout-1.1 layout-$(GRADE_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad check-lockups-bad check-floorplan-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares picture-eco early ci ci-function ci-layout clean versions FORCE
+.PHONY: trial-pairs signoff layout-$(ECO_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad align-window align-window-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,27 +64,11 @@ build:
 	mkdir -p build
 
 # synthesis
-# A metal-only revision's synthesis follows the choices that the synthesis of
-# the revision that it changes recorded (SYNTH_FOLLOWS_BASE in the ECO's
-# settings): operators that the patch leaves alone are then built as in the
-# base layout, and the equivalence check of the routed netlist against the new
-# synthesis compares like with like.
-ifneq ($(and $(ECO),$(SYNTH_FOLLOWS_BASE)),)
-SYNTH_FOLLOW := $(RESULTS)/synth_follow.txt
-endif
-SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS) $(SYNTH_FOLLOW)
+SYNTH_INPUTS = $(RTL_SOURCES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(call vt_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
 SYNTH_SETTINGS = $(SYNTH_VTS) | $(DONT_USE) | $(KEEP_SINGLE) | $(KEEP_CELLS) | $(shell $(SYNTH_VERSION_CMD))
 
 $(RESULTS)/synth.sum: FORCE | build $(RESULTS)
 	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
-
-ifneq ($(SYNTH_FOLLOW),)
-$(SYNTH_FOLLOW): $(BASE_RESULTS)/1_synth.v | $(RESULTS)
-	@test -s $(BASE_RESULTS)/reports/synth_choices.txt || { echo "$(BASE_RESULTS) has no record of its synthesis's choices: rebuild its synthesis first"; exit 1; }
-	cp $(BASE_RESULTS)/reports/synth_choices.txt $@
-
-$(RESULTS)/synth.sum: $(SYNTH_FOLLOW)
-endif
 
 $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum | $(REPORTS) $(LOGS)
 	test -f $(FUNC_SDC)
@@ -97,7 +79,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/synth.sum | $(REPORTS) $(LOGS)
 	SYNTH_LIBS="$(call vt_libs,$(SYNTH_VTS))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(call vt_lefs,$(SYNTH_VTS)) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP_SINGLE="$(KEEP_SINGLE)" SYNTH_KEEP_CELLS="$(KEEP_CELLS)" \
-	SYNTH_RTL="$(RTL_SOURCES)" SYNTH_SDC=$(RESULTS)/1_synth.sdc SYNTH_SDC_DIR=$(SDC_DIR) SYNTH_FOLLOW=$(SYNTH_FOLLOW) \
+	SYNTH_RTL="$(RTL_SOURCES)" SYNTH_SDC=$(RESULTS)/1_synth.sdc SYNTH_SDC_DIR=$(SDC_DIR) \
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/run_times.txt
 	$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
@@ -118,7 +100,6 @@ endef
 FLOW_COMMON = $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk $(PNR_LIBS) $(PNR_LEFS)
 PNR_SETTINGS = $(PNR_VTS) $(CORE_UTILIZATION) $(CORE_SITES) $(CORE_ROWS) $(ASPECT_RATIO) $(MIN_LAYER) $(MAX_LAYER) $(M7_RESERVED_SHARE) $(PLACE_DENSITY) $(THREADS) $(CTS_LATE_BRANCH) $(CTS_CORE_TARGET) $(CTS_DIV2_TARGET) $(CTS_DIV4_TARGET) $(CTS_ARGS) $(SCAN_CLOCK_DELAY) $(HOLD_MARGIN) $(SHIFT_HOLD_MARGIN) $(ROUTE_ADJUSTMENTS) | $(shell $(PNR_VERSION_CMD))
 
-ifeq ($(ECO),)
 $(eval $(call stage,2_1_floorplan,flow/$(BLOCK)/floorplan.tcl,$(RESULTS)/1_synth.v,flow/$(BLOCK)/clock.tcl $(STAGE_SDC) $(PIN_PLACES)))
 $(eval $(call stage,2_2_pdn,flow/$(BLOCK)/pdn.tcl,$(RESULTS)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_scan,flow/$(BLOCK)/scan.tcl,$(RESULTS)/2_2_pdn.odb))
@@ -136,28 +117,6 @@ $(eval $(call stage,7_groute,flow/$(BLOCK)/global_route.tcl,$(RESULTS)/6_cts.odb
 $(eval $(call stage,7_shift,flow/$(BLOCK)/shift_hold.tcl,$(RESULTS)/7_groute.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS) $(SDC_FILES)))
 $(eval $(call stage,8_route,flow/$(BLOCK)/detail_route.tcl,$(RESULTS)/7_shift.odb,flow/$(BLOCK)/timing.tcl $$(PNR_FAST_LIBS)))
 $(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/8_route.odb,$$(PNR_FAST_LIBS)))
-else
-$(RESULTS)/9_eco.sum: $(RESULTS)/1_synth.v
-$(eval $(call stage,9_eco,flow/$(BLOCK)/$(ECO).tcl,$(BASE_RESULTS)/final.odb,$(wildcard flow/$(BLOCK)/$(ECO)_procs.tcl) $(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_BASE_REPORTS)/clock_sinks.txt $(STAGE_SDC) $$(PNR_FAST_LIBS)))
-ifeq ($(ECO_ROUTE),)
-$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_eco.odb,$$(PNR_FAST_LIBS)))
-else
-# a metal-only ECO routes its changed nets in a stage of its own, with every
-# other wire held
-$(eval $(call stage,9_route,$(ECO_ROUTE),$(RESULTS)/9_eco.odb,$(ECO_ROUTE_INPUTS)))
-ifeq ($(ECO_FIX),)
-$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/9_route.odb,$$(PNR_FAST_LIBS)))
-else
-# and passes of repair on the routed database, whose changed nets are routed
-# alone too
-ECO_FIX_LAST := 9_route
-$(foreach pass,$(ECO_FIX_PASSES),$(eval $(call stage,9_fix$(pass),$(ECO_FIX),$(RESULTS)/$(ECO_FIX_LAST).odb,flow/$(BLOCK)/$(ECO)_procs.tcl $(STAGE_SDC) $$(PNR_FAST_LIBS))) \
-  $(eval $(call stage,9_fix$(pass)_route,$(ECO_ROUTE),$(RESULTS)/9_fix$(pass).odb,$(ECO_ROUTE_INPUTS))) \
-  $(eval ECO_FIX_LAST := 9_fix$(pass)_route))
-$(eval $(call stage,final,flow/$(BLOCK)/final.tcl,$(RESULTS)/$(ECO_FIX_LAST).odb,$$(PNR_FAST_LIBS)))
-endif
-endif
-endif
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
@@ -170,9 +129,7 @@ cts: $(RESULTS)/6_cts.odb
 groute: $(RESULTS)/7_groute.odb
 shift: $(RESULTS)/7_shift.odb
 route: $(RESULTS)/8_route.odb
-eco-route: $(RESULTS)/9_route.odb
 final: $(RESULTS)/final.odb
-eco: $(RESULTS)/9_eco.odb
 
 # the sources of an ECO or a grade: a copy with the ECO's patches applied
 ECO_PATCHES = $(foreach set,$(PATCH_SET),$(sort $(wildcard eco/$(set)/*.patch)))
@@ -325,7 +282,7 @@ check-clock-slew-bad:
 
 # the routed database held to zero slack misses, router DRC, unrouted nets,
 # unconstrained endpoints, illegal macros and open supplies, but for the
-# items that signoff/pending lists; the second target feeds the judgement a
+# items that tb/pending lists; the second target feeds the judgement a
 # log with a setup miss, and must fail
 GATE_CORNERS = SS FF
 route-gate: $(RESULTS)/final.odb
@@ -337,7 +294,7 @@ route-gate: $(RESULTS)/final.odb
 	  scripts/check_log.sh $(LOGS)/gate_$${mode}_$$corner.log || exit 1; \
 	done; done
 	grep -h "^pair" $(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_func_$(corner).log) > $(REPORTS)/clock_pairs.rpt
-	python3 scripts/route_gate.py signoff/pending $(REPORTS)/route_drc.rpt \
+	python3 scripts/route_gate.py tb/pending $(REPORTS)/route_drc.rpt \
 	  $(foreach mode,func shift,$(foreach corner,$(GATE_CORNERS),$(LOGS)/gate_$(mode)_$(corner).log)) \
 	  > $(REPORTS)/route_gate.rpt; status=$$?; cat $(REPORTS)/route_gate.rpt; exit $$status
 
@@ -442,51 +399,19 @@ equiv-rtl-broken: $(RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
 	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log
 	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log | grep -qw enq_ready
 
-# ECO 1's stage on a start in which a bit of last_desc[47:32] reaches a
-# second register; its guard must stop it with that bit named
-ECO_BAD_DIR = $(RESULTS)/eco_bad
-eco-guard-bad: $(BASE_RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
-	test -n "$(ECO)"
-	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)/reports
-	STAGE_INPUT=$(BASE_RESULTS)/final.odb BAD_OUTPUT=$(ECO_BAD_DIR)/start.odb \
-	  $(PNR_RUN) tests/cases/eco_guard/second_load.tcl > $(LOGS)/eco_guard_bad.log 2>&1 || { tail -20 $(LOGS)/eco_guard_bad.log; exit 1; }
-	STAGE=9_eco STAGE_INPUT=$(ECO_BAD_DIR)/start.odb RESULTS=$(ECO_BAD_DIR) REPORTS=$(ECO_BAD_DIR)/reports \
-	  $(PNR_RUN) flow/$(BLOCK)/$(ECO).tcl >> $(LOGS)/eco_guard_bad.log 2>&1; test $$? -ne 0
-	grep -F 'last_desc bit 40 reaches' $(LOGS)/eco_guard_bad.log
-	grep -qF 'u_axil.axil_rdata\[9\]$$_DFFE_PP_/D' $(LOGS)/eco_guard_bad.log
-	test ! -e $(ECO_BAD_DIR)/9_eco.odb
+# the divider-align window of the clocking unit alone, strobed in the first
+# and last cycle of the window that the interface states and one cycle
+# outside each; the second target runs it on the unit as it was before its
+# window was retimed, where a strobe is taken with the div4 reset not yet
+# asserted, and must fail
+align-window: | build
+	tests/align_window/run.sh $(abspath build)/align_window
 
-# ECO 2's stage on a start whose XOR2 spares are all taken, which must stop
-# at the write decode with the kind named; and its routing on a list that
-# leaves out a changed net and on a result with a held wire moved, each of
-# which must fail
-ECO_SPARES_BAD_DIR = $(RESULTS)/eco_spares_bad
-eco-spares-bad: $(BASE_RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
-	test -n "$(ECO_ROUTE)"
-	rm -rf $(ECO_SPARES_BAD_DIR) && mkdir -p $(ECO_SPARES_BAD_DIR)/reports
-	STAGE_INPUT=$(BASE_RESULTS)/final.odb BAD_OUTPUT=$(ECO_SPARES_BAD_DIR)/start.odb \
-	  $(PNR_RUN) tests/cases/eco_spares/xor_taken.tcl > $(LOGS)/eco_spares_bad.log 2>&1 || { tail -20 $(LOGS)/eco_spares_bad.log; exit 1; }
-	STAGE=9_eco STAGE_INPUT=$(ECO_SPARES_BAD_DIR)/start.odb RESULTS=$(ECO_SPARES_BAD_DIR) REPORTS=$(ECO_SPARES_BAD_DIR)/reports \
-	  $(PNR_RUN) flow/$(BLOCK)/$(ECO).tcl >> $(LOGS)/eco_spares_bad.log 2>&1; test $$? -ne 0
-	grep -F 'FAIL: no free spare of kind xor2 left for eco2_index_56' $(LOGS)/eco_spares_bad.log
-	test ! -e $(ECO_SPARES_BAD_DIR)/9_eco.odb
-
-eco-route-bad: $(RESULTS)/9_route.odb | $(LOGS)
-	test -n "$(ECO_ROUTE)"
-	ECO_ROUTE=$(ECO_ROUTE) PNR_RUN="$(PNR_RUN)" STAGE=9_route STAGE_INPUT=$(RESULTS)/9_eco.odb ECO_NETS=$(REPORTS)/9_route_nets.txt \
-	  python3 tests/cases/eco_route/bad_input.py > $(LOGS)/eco_route_bad.log 2>&1; status=$$?; cat $(LOGS)/eco_route_bad.log; exit $$status
-
-# a metal-only revision's floorplan check, with one scan enable that scan_en
-# high drives low: the check must fail on it alone
-check-floorplan-bad: $(RESULTS)/final.odb | $(LOGS)
-	rm -rf $(RESULTS)/floorplan_bad && mkdir -p $(RESULTS)/floorplan_bad
-	STAGE_INPUT=$(RESULTS)/final.odb BAD_OUTPUT=$(RESULTS)/floorplan_bad/bad.odb \
-	  $(PNR_RUN) tests/cases/floorplan/bad_enable.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
-	if RESULTS=$(RESULTS)/floorplan_bad CHECK_STAGE=bad $(PNR_RUN) scripts/check_floorplan.tcl >> $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	  echo "the floorplan check passed a bad scan enable"; exit 1; fi
-	grep -E "^(bad input|FAIL)" $(LOGS)/check_floorplan_bad.log
-	grep -q "^FAIL scan_flops .* 1 enables off scan_en" $(LOGS)/check_floorplan_bad.log
-	test "$$(grep -c '^FAIL' $(LOGS)/check_floorplan_bad.log)" -eq 1
+align-window-bad: | build
+	tests/align_window/run.sh $(abspath build)/align_window_bad tests/cases/align_window/txs_clocking.sv \
+	  > build/align_window_bad.log 2>&1; test $$? -eq 1
+	grep -m 3 "^align: FAIL" build/align_window_bad.log
+	grep -q "taken with rst_core=1 rst_div2=[01] rst_div4=0 at S+1" build/align_window_bad.log
 
 check-lockups-bad:
 	python3 scripts/check_lockups.py tests/cases/lockups/functional_load.v; test $$? -eq 1
@@ -522,94 +447,58 @@ picture-spares: $(RESULTS)/$(PICTURE_STAGE).odb
 	grep '^legend' $(LOGS)/picture_spares.log
 	@echo $(RESULTS)/$(BLOCK)_$(PICTURE_STAGE)_spares.png
 
-# the spares that a metal-only revision took and the wires of the nets it
-# changed, over its routed layout
-picture-eco: $(RESULTS)/final.odb
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RESULTS))/.runtime \
-	  $(OPENROAD_RUN) scripts/eco_picture.tcl > $(LOGS)/picture_eco.log 2>&1 || { tail $(LOGS)/picture_eco.log; exit 1; }
-	grep '^legend' $(LOGS)/picture_eco.log
-	@echo $(RESULTS)/$(BLOCK)_eco2.png
-
 early: $(RESULTS)/4_place.odb
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def
 
-# CI: the function checks beside the layouts, three jobs at a time; each
-# layout runs to detailed routing, where the gate, the equivalence proof and
-# the early sign-off run on its databases; revision B of the grade runs its
-# stage on the grade's routed database, with the gate, the proof and the
-# stage's bad start
+# CI: the function checks beside the two products' layouts, three jobs at a
+# time; each layout runs to detailed routing, where the gate, the equivalence
+# proof and the early sign-off run on its databases
 ci: | build
 	$(MAKE) ECO=$(ECO_NAME) eco-source
-	$(MAKE) GRADE=$(GRADE_NAME) eco-source
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) eco-source
 	$(MAKE) -j 3 ci-function ci-layout ci-grade
 
-ci-function: signoff-function macro-test xcheck bench-four-state
-	$(MAKE) ECO=$(ECO_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) GRADE=$(GRADE_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
+ci-function: macro-test align-window align-window-bad
+	$(MAKE) ECO=$(ECO_NAME) signoff-function xcheck bench-four-state
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench
 
 ci-layout: | build
-	$(MAKE) final
-	$(MAKE) route-gate route-gate-bad check-clock-windows-bad clock-slew check-clock-slew-bad equiv-rtl equiv-rtl-broken check-lockups-bad \
-	  check-floorplan check-scan slvt picture early
-	$(MAKE) ECO=$(ECO_NAME) final route-gate equiv-rtl eco-guard-bad
+	$(MAKE) ECO=$(ECO_NAME) final
+	$(MAKE) ECO=$(ECO_NAME) route-gate route-gate-bad check-clock-windows-bad clock-slew check-clock-slew-bad equiv-rtl \
+	  equiv-rtl-broken check-lockups-bad check-floorplan check-scan slvt picture early
 
 ci-grade: | build
-	$(MAKE) GRADE=$(GRADE_NAME) final
-	$(MAKE) GRADE=$(GRADE_NAME) route-gate equiv-rtl check-floorplan slvt early
-	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final route-gate equiv-rtl eco-spares-bad
-	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) check-floorplan check-floorplan-bad CHECK_STAGE=final
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final
+	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) route-gate equiv-rtl check-floorplan slvt early
 
-# the whole sign-off: the block rebuilt to GDS, the sign-off command on it,
-# and the project's own checks of what the command does not measure; every
-# part runs, and the target fails if any part failed
-# make signoff signs off the two products that ship, side by side, and fails
-# if either fails: release 1.1 (release 1.0's database rebuilt, ECO 1 on it,
-# and the sign-off of that layout) and revision B of the 1.3 GHz grade
-# (revision A rebuilt, ECO 2 on it, and the sign-off of that layout). make
-# signoff-1.1, make signoff-1300 (revision A), make signoff-1300-eco2 and make
-# signoff-1.0 sign off one product each. The scan replacement proof reads a
-# stage that an ECO does not have.
+# the whole sign-off: each product rebuilt to GDS, the sign-off command on
+# it, and the project's own checks of what the command does not measure;
+# every part runs, and the target fails if any part failed
+# make signoff signs off the two products side by side, and fails if either
+# fails: the 1.2 GHz product (make signoff-eco1) and the 1.3 GHz grade (make
+# signoff-1300-eco2), whose frozen outline and pins are compared with the
+# 1.2 GHz product's layout.
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff/$(LEVEL)
-ECO_BAD ?= eco-guard-bad
 SIGNOFF_OWN = check-chains check-chains-broken xcheck clock-report check-clock-windows-bad clock-slew check-clock-slew-bad \
-  route-gate route-gate-bad \
-  $(if $(ECO),$(ECO_BAD),check-scan) equiv-rtl equiv-rtl-broken check-lockups-bad
+  route-gate route-gate-bad check-scan equiv-rtl equiv-rtl-broken check-lockups-bad \
+  align-window align-window-bad
 signoff: | build
-	$(MAKE) -j 2 layout-1.1 layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
-	$(MAKE) -j 2 -k signoff-1.1 signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME)
+	$(MAKE) -j 2 layout-$(ECO_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
+	$(MAKE) -j 2 -k signoff-$(ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME)
 
-signoff-1.0: | build
-	$(MAKE) signoff-level
-
-signoff-1.1: layout-1.1
-	$(MAKE) ECO=$(ECO_NAME) signoff-level
-
-# the grade's frozen outline and pins are compared with release 1.1's layout
-signoff-$(GRADE_NAME): layout-1.1
-	$(MAKE) GRADE=$(GRADE_NAME) eco-source
-	$(MAKE) GRADE=$(GRADE_NAME) signoff-level
-
-layout-1.1: | build
-	$(MAKE) final gds
+layout-$(ECO_NAME): | build
 	$(MAKE) ECO=$(ECO_NAME) eco-source
 	$(MAKE) ECO=$(ECO_NAME) final gds
 
-layout-$(GRADE_NAME): | build
-	$(MAKE) GRADE=$(GRADE_NAME) eco-source
-	$(MAKE) GRADE=$(GRADE_NAME) final gds
-
-# revision B starts from revision A's routed database, which must be release
-# 1.2's byte for byte
-REVISION_A_DEF_MD5 := 90ec078ccc84b624e247d4707c96f1fd
-layout-$(GRADE_NAME)-$(GRADE_ECO_NAME): layout-$(GRADE_NAME)
-	echo "$(REVISION_A_DEF_MD5)  build/$(BLOCK)-$(GRADE_NAME)/final.def" | md5sum -c
+layout-$(GRADE_NAME)-$(GRADE_ECO_NAME): | build
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) eco-source
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) final gds
 
-signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME): layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
+signoff-$(ECO_NAME): layout-$(ECO_NAME)
+	$(MAKE) ECO=$(ECO_NAME) signoff-level
+
+signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME): layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) layout-$(ECO_NAME)
 	$(MAKE) GRADE=$(GRADE_NAME) ECO=$(GRADE_ECO_NAME) signoff-level
 
 signoff-level: | build

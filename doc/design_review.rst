@@ -8,8 +8,11 @@ the plan. R18 is a defect of release 1.0, and R19 and R20 came from the same
 kind of review of its change, ECO 1. G1 to G4 came from a review of the
 1.3 GHz grade against the budgets, and G5 and G6 were found while laying the
 grade out. E1 and E2 came from a review of the plan of ECO 2, revision B of
-the grade, and E3 to E8 were found while making it. Each row names the test or run that covers it; a row whose test
-has not passed yet says so under Status.
+the grade, and E3 to E8 were found while making it. M1 to M3 are faults of both
+products that tests written from the interface document and a reading of the
+reset and clock logic found, and M4 to M6 are checks that were weaker than
+the requirements. Each row names the test or run that covers it; a row whose
+test has not passed yet says so under Status.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +364,69 @@ has not passed yet says so under Status.
      - the sign-off command's equiv check on revision B (trial run
        eco2-equiv-like, then the clean run signoff-10 and the release run
        release-f)
-
+   * - M1
+     - One plane, one cell waiting, any ``CONFIG.pb_latency``: at the
+       ``clk_div2`` edge that launches the cell's request the plane samples a
+       stray beat, which it takes as the cell's first because it counts the
+       request as outstanding from the core cycle after the pick. The lane
+       sends the stray beat as words 0 and 1 and drops the cell's last beat,
+       under a check word that matches.
+     - high
+     - A request counts as waiting from the ``clk_div2`` cycle in which
+       ``pb_req_valid`` presents it.
+     - config run of the testbench (beats on every plane while no request
+       waits), which fails on the earlier RTL
+   * - M2
+     - A pick whose window starts 4, 2 or 0 core cycles before the edge where
+       the div2 reset takes hold is made, but the reset clears its request
+       before it leaves; the position is sent as lost, the packet buffer keeps
+       the cell, and the VOQ's next request fetches it in place of the newest.
+     - high
+     - Picks stop from the second core edge after ``rst_div2_n`` falls, and
+       the div2 reset leaves the request registers alone, so a pick made
+       before that still sends its request and its cell is lost as a
+       requested one.
+     - lost and resets runs of the testbench, which fail on the earlier RTL
+   * - M3
+     - The divider-align window was formed from the asynchronous clears of
+       the align synchronizers, with no retiming; a divided reset pin
+       falling in the setup window of the load edge could leave the counter
+       in neither phase, and the window opened before the divided resets were
+       asserted (a strobe two core cycles after the pins fall gave one
+       ``clk_div4`` cycle of 1,664 ps outside ``rst_div4``).
+     - medium
+     - Each align synchronizer is followed by two plain ``clk_core``
+       flip-flops, and the window opens six core cycles after both retimed
+       pins are low; the interface states the window and the order a top
+       must keep.
+     - align-window test of the clocking unit alone, which fails on the
+       earlier RTL
+   * - M4
+     - The testbench accepted a picked position without a request near every
+       div2 reset and moved its own packet buffer past the cell, so the lost
+       and resets runs passed over M2.
+     - high
+     - The testbench's rule is restored: a position without a request fails,
+       and only a cell whose requested beats can meet a div2 reset may be lost.
+     - every testbench run, on the RTL and the netlists
+   * - M5
+     - The SRAM macros have a typical view only, and were timed at SS and FF
+       on it with a 10% derate that nothing derives; the kit's buffer slows
+       1.44 times from TT to SS, and a read path of +20.7 ps fails at 1.19.
+     - medium
+     - Every timing figure that includes a macro path is marked as an
+       estimate. The macro paths are timed again at SS and FF with the kit's
+       own corner ratios on their delays and checks, and the margin is stated.
+     - macro-corners check on each product's routed layout (see Status)
+   * - M6
+     - The mutant draw kept the whole clocking unit out, for a reason that
+       concerns its two clock-source registers alone, so no mutant of the
+       reset synchronizers, the align window or ``align_mismatch`` was drawn.
+     - low
+     - The two clock sources stand in a module of their own, the only one
+       kept out of the draw.
+     - the sign-off command's mutant draw (three of its mutants now lie in
+       the clocking unit, and are caught)
 
 Status
 ------

@@ -50,7 +50,30 @@ foreach name {u_core_mux u_div2_mux u_div4_mux} {
     set inverter [driver_of [$iterm getNet]]
     if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} continue
     set divider [driver_of [[$inverter findITerm A] getNet]]
-    if {$divider eq "NULL" || ![string match u_clocking.div*_source* [$divider getName]] || $divider in $dividers} continue
+
+    # Placement repair may have put slew buffers between a divider and its
+    # inverter while they stood apart. Beside the mux they would only add
+    # delay to the divided tree, so the inverter takes the divider's output
+    # itself, and a buffer left without loads is taken out.
+    set buffers {}
+    while {$divider ne "NULL" && [string match BUF* [[$divider getMaster] getName]]} {
+      lappend buffers $divider
+      set divider [driver_of [[$divider findITerm A] getNet]]
+    }
+    if {$divider eq "NULL" || ![string match u_clocking.u_source.div*_source* [$divider getName]] || $divider in $dividers} continue
+    if {[llength $buffers]} {
+      set inverter_input [$inverter findITerm A]
+      $inverter_input disconnect
+      $inverter_input connect [[[lindex $buffers end] findITerm A] getNet]
+      puts "[$inverter getName] takes [$divider getName] ahead of [llength $buffers] buffers"
+      foreach buffer $buffers {
+        set buffer_out [[$buffer findITerm Y] getNet]
+        if {[llength [$buffer_out getITerms]] > 1 || [llength [$buffer_out getBTerms]]} break
+        puts "removed [$buffer getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_out
+      }
+    }
     swap_flavour $inverter SL
     swap_flavour $divider SL
     place_beside $inverter $root -2.0 0.54

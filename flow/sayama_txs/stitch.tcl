@@ -56,7 +56,7 @@ foreach inst [lindex $domains 0] {
 }
 set dividers {}
 foreach inst $core_other {
-  if {[string match u_clocking.div*_source* [$inst getName]]} {
+  if {[string match u_clocking.u_source.div*_source* [$inst getName]]} {
     lappend dividers [$inst getName]
   }
 }

@@ -1,15 +1,0 @@
-include = ["signoff/sayama_txs-1300.limits.toml", "signoff/sayama_txs.common.toml", "signoff/sayama_txs-1300.modes.toml"]
-design = "design-1300.json"
-patience = 3
-
-# the 1.3 GHz grade: release 1.1's function, synthesized and laid out anew in
-# release 1.1's outline
-[files]
-synth = "build/sayama_txs-1300/1_synth.v"
-def = "build/sayama_txs-1300/final.def"
-gds = "build/sayama_txs-1300/final.gds"
-
-[frozen]
-start = "build/sayama_txs-eco1/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "either grade must fit the same site in the chip, with the same pins in the same order"
