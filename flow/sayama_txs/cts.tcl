@@ -51,28 +51,31 @@ foreach name {u_core_mux u_div2_mux u_div4_mux} {
     if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} continue
     set divider [driver_of [[$inverter findITerm A] getNet]]
 
-    # Placement repair may have put slew buffers between a divider and its
-    # inverter while they stood apart. Beside the mux they would only add
-    # delay to the divided tree, so the inverter takes the divider's output
-    # itself, and a buffer left without loads is taken out.
+    # Placement repair may have put slew buffers after a divider while it
+    # stood apart from the mux. They are taken out, and their loads (the
+    # inverter and the scan path) take the divider's output, which the repair
+    # after the tree buffers again where the divider now stands.
     set buffers {}
     while {$divider ne "NULL" && [string match BUF* [[$divider getMaster] getName]]} {
       lappend buffers $divider
       set divider [driver_of [[$divider findITerm A] getNet]]
     }
     if {$divider eq "NULL" || ![string match u_clocking.u_source.div*_source* [$divider getName]] || $divider in $dividers} continue
-    if {[llength $buffers]} {
-      set inverter_input [$inverter findITerm A]
-      $inverter_input disconnect
-      $inverter_input connect [[[lindex $buffers end] findITerm A] getNet]
-      puts "[$inverter getName] takes [$divider getName] ahead of [llength $buffers] buffers"
-      foreach buffer $buffers {
-        set buffer_out [[$buffer findITerm Y] getNet]
-        if {[llength [$buffer_out getITerms]] > 1 || [llength [$buffer_out getBTerms]]} break
-        puts "removed [$buffer getName]"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_out
+    foreach buffer $buffers {
+      set buffer_in [[$buffer findITerm A] getNet]
+      set buffer_out [[$buffer findITerm Y] getNet]
+      foreach load [$buffer_out getITerms] {
+        set owner [$load getInst]
+        if {$owner eq $buffer} continue
+        set kept [$owner isDoNotTouch]
+        $owner setDoNotTouch 0
+        $load disconnect
+        $load connect $buffer_in
+        $owner setDoNotTouch $kept
       }
+      puts "removed [$buffer getName] after [$divider getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_out
     }
     swap_flavour $inverter SL
     swap_flavour $divider SL
