@@ -51,7 +51,7 @@ export FLOW_DIR = flow/$(BLOCK)
 export FLOW_LIB = flow/lib
 export STAGE_SDC = $(RESULTS)/1_synth.sdc
 
-.PHONY: trial-pairs signoff layout-$(ECO_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad align-window align-window-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
+.PHONY: trial-pairs signoff layout-$(ECO_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME) signoff-$(ECO_NAME) signoff-$(GRADE_NAME)-$(GRADE_ECO_NAME) ci-grade signoff-level eco-source bench bench-four-state xcheck macro-test model signoff-function all synth floorplan pdn scan gplace place stitch spares cts groute shift route final gds views check-chains check-chains-broken clock-report check-clock-windows-bad clock-slew check-clock-slew-bad route-gate route-gate-bad macro-corners macro-corners-bad align-window align-window-bad check-lockups-bad equiv-mutant mutant-pair check-floorplan check-scan equiv-rtl equiv-rtl-broken slvt picture picture-spares early ci ci-function ci-layout clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -399,6 +399,30 @@ equiv-rtl-broken: $(RESULTS)/final.odb $(RESULTS)/1_synth.v | $(LOGS)
 	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log
 	$(EQUIV_DIFFERENCE) $(LOGS)/equiv_rtl_broken.log | grep -qw enq_ready
 
+# the memories' own paths at SS and FF, with their typical view scaled by the
+# kit's corner ratios of its own cells and the on-chip variation on top; the
+# figures are estimates, and the sign-off timing keeps its flat derate; the
+# second target feeds the judgement a log with a miss that the pending list
+# leaves out, and one with a row that covers no miss, and must fail on both
+MACRO_CORNERS = SS FF
+macro-corners: $(RESULTS)/final.odb
+	python3 scripts/kit_ratios.py > $(REPORTS)/kit_ratios.rpt || { cat $(REPORTS)/kit_ratios.rpt; exit 1; }
+	ratios="$$(awk '$$1 == "chosen" {printf "%s=%s ", $$2, $$3}' $(REPORTS)/kit_ratios.rpt)"; \
+	for corner in $(MACRO_CORNERS); do \
+	  case $$corner in SS) libs="$(PNR_LIBS)";; *) libs="$(PNR_FAST_LIBS)";; esac; \
+	  env $$ratios MACRO_CORNER=$$corner CORNER_LIBS="$$libs" STAGE_INPUT=$(RESULTS)/final.odb \
+	    $(PNR_RUN) scripts/macro_corners.tcl > $(LOGS)/macro_$$corner.log 2>&1 || \
+	    { tail -20 $(LOGS)/macro_$$corner.log; exit 1; }; \
+	  scripts/check_log.sh $(LOGS)/macro_$$corner.log || exit 1; \
+	done
+	grep -h "^paths" $(foreach corner,$(MACRO_CORNERS),$(LOGS)/macro_$(corner).log) > $(REPORTS)/macro_paths.rpt
+	python3 scripts/macro_margin.py tb/pending $(foreach corner,$(MACRO_CORNERS),$(LOGS)/macro_$(corner).log) \
+	  > $(REPORTS)/macro_margin.rpt; status=$$?; cat $(REPORTS)/macro_margin.rpt; exit $$status
+
+macro-corners-bad:
+	python3 scripts/macro_margin.py tests/cases/macro_corners/pending_unlisted tests/cases/macro_corners/macro_corners.log; test $$? -eq 1
+	python3 scripts/macro_margin.py tests/cases/macro_corners/pending_stale tests/cases/macro_corners/macro_corners.log; test $$? -eq 1
+
 # the divider-align window of the clocking unit alone, strobed in the first
 # and last cycle of the window that the interface states and one cycle
 # outside each; the second target runs it on the unit as it was before its
@@ -481,7 +505,7 @@ ci-grade: | build
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff/$(LEVEL)
 SIGNOFF_OWN = check-chains check-chains-broken xcheck clock-report check-clock-windows-bad clock-slew check-clock-slew-bad \
-  route-gate route-gate-bad check-scan equiv-rtl equiv-rtl-broken check-lockups-bad \
+  route-gate route-gate-bad macro-corners macro-corners-bad check-scan equiv-rtl equiv-rtl-broken check-lockups-bad \
   align-window align-window-bad
 signoff: | build
 	$(MAKE) -j 2 layout-$(ECO_NAME) layout-$(GRADE_NAME)-$(GRADE_ECO_NAME)
