@@ -14,9 +14,10 @@ Clocking and resets (``txs_clocking``)
 --------------------------------------
 
 The two-bit counter on ``clk_core`` is ``frame_phase``. ``div2_clk`` and
-``div4_clk`` are derived from it and rise at the core edge that starts phase 0
-(``div2_clk`` also at phase 2). A ``txs_clock_mux`` at each of the three roots
-selects ``scan_clk`` when ``test_mode`` is 1.
+``div4_clk`` are derived from it by two registers in ``txs_clock_source`` and
+rise at the core edge that starts phase 0 (``div2_clk`` also at phase 2). A
+``txs_clock_mux`` at each of the three roots selects ``scan_clk`` when
+``test_mode`` is 1.
 
 Each reset pin goes through ``txs_sync`` (two flip-flops with asynchronous
 clear) and two plain flip-flops on its own clock. The outputs are active high:
@@ -36,9 +37,20 @@ clear) and two plain flip-flops on its own clock. The outputs are active high:
    * - rst_div2_core
      - core
      - rst_div2 registered into the core domain
+   * - div2_reset_seen
+     - core
+     - ``rst_div2_n`` seen in the core domain, from the second core edge
+       after it falls until ``rst_div2_core`` ends; picks stop on it
    * - align_mismatch
      - core
      - sticky; cleared by ``align_clear`` from the register slave
+
+The align window sees ``rst_div2_n`` and ``rst_div4_n`` through core-clock
+``txs_sync`` instances of their own, each followed by two plain flip-flops,
+and opens six core cycles after both are low, by when both divided resets
+hold; it needs no divided clock, so the first alignment of a four-state start
+works. ``div2_reset_seen`` is the last of the two plain flip-flops after the
+div2 pin, or ``rst_div2_core``.
 
 
 Every register of the core domain that a register of a divided domain reads
@@ -217,8 +229,12 @@ pick from its current set: it drives ``srv_found`` and ``srv_class`` in the
 second cycle of the window, and updates its words at the end of the first.
 All other planes drive 0, and the top ORs them into ``pick_found`` and
 ``pick_class``. Plane j takes the result at the end of the second cycle and
-sends the request at the next ``div2_clk`` edge. The server keeps one stop
-flag for each plane it serves, the same as plane j keeps for itself.
+sends the request at the next ``div2_clk`` edge. The div2 reset does not
+clear the request registers, so a pick made before ``div2_reset_seen`` still
+sends its request. A request counts as outstanding from the ``div2_clk``
+cycle in which ``pb_req_valid`` presents it, and beats are taken only while a
+request is outstanding. The server keeps one stop flag for each plane it
+serves, the same as plane j keeps for itself.
 
 The staging ring is one ``txs_sram_128x64``; position k occupies words
 ``16k`` to ``16k+15``. Beats are captured on ``div2_clk`` behind a
