@@ -40,9 +40,11 @@ SCAN_CLOCK_DELAY := 3
 CTS_LATE_BRANCH := 44
 
 # Each tree target lies under its routed goal (380 ps, and 450 ps for the
-# divided clocks) by the mean of the routed trees' offsets from the tree
-# stage's estimates on release 1.0's route-4h and the grade's route-1300d:
-# +4.4 ps for clk_core, -3.0 ps for clk_div2 and +2.8 ps for clk_div4.
-CTS_CORE_TARGET := 375.6
-CTS_DIV2_TARGET := 453.0
-CTS_DIV4_TARGET := 447.2
+# divided clocks) by the routed trees' offsets from the tree stage's
+# estimates on the grade's route-1300-14a: +7.3 ps for clk_core, +0.8 ps for
+# clk_div2 and +4.9 ps for clk_div4. With the targets of revision A, that
+# layout's clk_core mean came out at 386.5 ps and its clk_div4 mean at
+# 455.2 ps, over their 5 ps bands, and its crossing branch at 420.7 ps.
+CTS_CORE_TARGET := 372.7
+CTS_DIV2_TARGET := 449.2
+CTS_DIV4_TARGET := 445.1
