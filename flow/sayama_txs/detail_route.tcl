@@ -17,9 +17,8 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 5
 
 # The setup repair can split a net into a branch that slews over the limit,
-# and nothing after it repairs slew. On route-14c a buffer it added drove 22
-# scan enables at 226.9 ps at SS after extraction, over the 200 ps limit, so
-# slew is repaired here with 15% of the limit in hand for the routed wires.
+# and nothing after it repairs slew, so slew is repaired here with 15% of the
+# limit in hand for the routed wires.
 repair_design -slew_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_final.rpt]

@@ -44,6 +44,17 @@ set_false_path -hold -to [get_cells $divided_cells]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 unset_path_exceptions -hold -from [get_cells $core_cells]
 unset_path_exceptions -hold -to [get_cells $divided_cells]
+
+# slew of the scan enables
+# The case analysis of both modes holds scan_en constant, so no stage's timer
+# sees the slew of its tree, which the sign-off's electrical check times as
+# switching. On route-14d a buffer that the setup repair after the clock
+# tree had put on the tree drove 22 scan enables at 225.7 ps at SS, over the
+# 200 ps limit. The case analysis is lifted for this repair alone, which
+# keeps 15% of the limit in hand for the routed wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15
+set_case_analysis 1 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file shift_congestion_final.rpt]
 check_placement -verbose
