@@ -5,6 +5,12 @@ These notes are for the chip team that places two Sayama-TXS blocks. The
 interface document specifies the ports' behaviour; this one gives what the
 top must provide around the block.
 
+The block ships as two products: the 1.2 GHz product (level
+``sayama_txs-eco1``, routed layout route-14e) and the 1.3 GHz grade (level
+``sayama_txs-1300-eco2``, routed layout route-1300-14d). These notes describe
+the 1.2 GHz product, and the section on the 1.3 GHz grade gives what differs
+for the grade.
+
 
 Clocks
 ------
@@ -33,8 +39,8 @@ mean of 450 ps to match the neighbours.
 strobe must come from logic on clk_core. Its input budget is 375 ps from the
 core clock's mean arrival at the sampling register. The divided clocks rise
 two core edges after the edge that samples the strobe high (interface
-document, Clocks and the frame). The insertion of each clock varies by about
-5 ps from one layout to the next (see Known limitations).
+document, Clocks and the frame). The routed insertion of each product lies a
+few picoseconds off these means (see Known limitations).
 
 
 Resets
@@ -91,32 +97,34 @@ takes three feed points on each such strap, at the bump's centre and 6 um to
 either side; ``scripts/bump_sources.py`` writes them from the routed DEF. A top
 that places its bumps elsewhere must run the drop again with its own sites.
 
-The figures below are from the sign-off run of release 1.1 (signoff-5, the layout of eco1-e). The
-SRAM macros have typical-only views, so every figure that includes them is an
-estimate.
+The figures below are from the sign-off runs signoff-eco1-14e (route-14e)
+and signoff-1300-14d (route-1300-14d). They rest on the typical-only views of
+the SRAM macros (see Timing models) and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Power on the sustained workload (estimate)
-     - 117.9 mW, 94.9 mW of it in the macros
-   * - Static IR drop, VDD (estimate)
-     - 1.71% (12 mV)
-   * - Static IR drop, VSS (estimate)
+     - 1.2 GHz product
+     - 1.3 GHz grade
+   * - Power on the sustained workload
+     - 118.3 mW, 94.9 mW of it in the macros
+     - 129.5 mW, 102.6 mW of it in the macros
+   * - Static IR drop, VDD
+     - 1.83% (12.8 mV)
+     - 1.86% (13.0 mV)
+   * - Static IR drop, VSS
      - 2.05% (14.3 mV)
+     - 2.21% (15.5 mV)
 
 
 Views
 -----
 
-``make ECO=eco1 views`` writes the hand-off views of release 1.1 from the
-routed database of ECO 1 into ``build/views-eco1``, and ``make ECO=eco1 gds``
-writes its GDS (``make views`` and ``make gds`` write release 1.0's into
-``build/views``). Every file name starts with
-``sayama_txs``. CORNER is ``slow``, ``typical`` or ``fast``, and MODE is
-``func`` or ``shift``.
+``make ECO=eco1 views`` writes the hand-off views of the 1.2 GHz product from
+its routed database into ``build/views-eco1``, and ``make ECO=eco1 gds``
+writes its GDS. Every file name starts with ``sayama_txs``. CORNER is
+``slow``, ``typical`` or ``fast``, and MODE is ``func`` or ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -176,48 +184,43 @@ of each ``u_clocking*u_*_mux*u_root``), as the routed-layout gate does.
 
 The view check times the netlist, SPEF and constraints in a fresh session of
 the router's timer and compares the worst slack with the routed-layout gate,
-which times the database one corner a session. On the release 1.1 run
-(signoff-5):
+which times the database one corner a session. In the sign-off runs
+signoff-eco1-14e and signoff-1300-14d the views and the gate give the same
+worst slack:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup, gate (ps)
-     - Setup, views (ps)
-     - Hold, gate (ps)
-     - Hold, views (ps)
+     - Setup, 1.2 GHz (ps)
+     - Hold, 1.2 GHz (ps)
+     - Setup, 1.3 GHz (ps)
+     - Hold, 1.3 GHz (ps)
    * - func
      - SS
-     - 16.5
-     - 16.5
-     - 31.7
-     - 31.7
+     - 28.5
+     - 29.8
+     - 24.8
+     - 32.3
    * - func
      - FF
-     - 200.5
-     - 200.5
-     - 7.7
-     - 7.7
+     - 235.4
+     - 11.6
+     - 207.7
+     - 11.3
    * - shift
      - SS
-     - 739.1
-     - 739.1
-     - 31.7
-     - 31.7
+     - 681.9
+     - 29.8
+     - 478.7
+     - 32.3
    * - shift
      - FF
-     - 786.8
-     - 786.8
-     - 9.5
-     - 9.5
-
-On the views of route-3, OpenSTA read a worst setup slack of 239.5 ps in
-functional mode at FF (router's timer 217.2 ps), and a worst hold slack of
-32.5 ps at SS and 10.3 ps at FF in shift mode (26.6 and 3.3 ps). These
-differences between the two timers were not analysed, and OpenSTA was not
-run on the views of the release.
+     - 759.0
+     - 9.9
+     - 627.3
+     - 11.3
 
 
 Timing models
@@ -245,6 +248,14 @@ divided clocks rise on the same core edge as the chip's. The instance name
 is to be replaced by the top's own, and the virtual divided clocks by the
 chip's generated clocks where the top defines them.
 
+The SRAM macros have typical-only views, which the block's timing and its
+models use at SS and FF with the memories' 10% variation. Every figure that
+includes a memory path is therefore an estimate. With the memories' views
+scaled by the kit's own corner ratios instead, their read paths (the banks'
+read-modify-write and the planes' reads) miss setup at SS by 97.2 ps on the
+1.2 GHz product and by 113.1 ps on the 1.3 GHz grade. A top that times the
+block's model inherits that miss.
+
 The view check puts the model into a wrapper with the same ports, times it
 under the top constraints and the port budgets of the implementation plan
 (input and output delays from the mean clock arrival, a BUFx2_ASAP7_75t_R
@@ -260,73 +271,73 @@ the flat block:
      - Setup FF, flat / model (ps)
      - Hold FF, flat / model (ps)
    * - div_align_in
-     - 139.0 / 139.0
-     - 90.6 / 90.6
-     - 287.8 / 287.8
-     - 26.1 / 26.1
+     - 166.7 / 166.7
+     - 72.7 / 72.6
+     - 289.5 / 289.5
+     - 27.7 / 27.7
    * - lane_out
-     - 83.4 / 40.7
-     - 148.7 / 106.2
-     - 254.4 / 228.4
-     - 69.6 / 43.7
+     - 79.9 / 35.9
+     - 153.8 / 110.0
+     - 270.3 / 236.5
+     - 65.4 / 39.5
    * - pb_cell_in
-     - 573.7 / 573.9
-     - 60.2 / 60.0
-     - 754.2 / 754.3
-     - 11.3 / 11.2
+     - 594.0 / 594.2
+     - 63.2 / 63.0
+     - 763.3 / 763.4
+     - 13.4 / 13.3
    * - pb_req_out
-     - 149.5 / 89.5
-     - 303.3 / 243.9
-     - 512.9 / 475.6
-     - 142.4 / 102.7
+     - 338.9 / 275.7
+     - 167.5 / 104.8
+     - 575.9 / 537.8
+     - 76.2 / 38.4
    * - enq_in
-     - 406.5 / 406.5
-     - 63.3 / 63.2
-     - 548.0 / 548.0
-     - 7.7 / 7.6
+     - 294.3 / 294.6
+     - 79.8 / 79.6
+     - 496.6 / 496.7
+     - 17.2 / 17.0
    * - enq_ready_out
-     - 169.1 / 109.1
-     - 304.9 / 245.2
-     - 444.4 / 407.2
-     - 143.6 / 106.7
+     - 385.6 / 322.5
+     - 171.7 / 108.8
+     - 548.8 / 510.8
+     - 80.2 / 42.3
    * - axil_in
-     - 235.8 / 236.0
-     - 73.3 / 73.1
-     - 514.9 / 515.0
-     - 13.8 / 13.7
+     - 226.5 / 226.8
+     - 96.1 / 95.9
+     - 511.0 / 511.1
+     - 24.5 / 24.4
    * - axil_out
-     - 234.8 / 174.8
-     - 302.6 / 243.2
-     - 525.0 / 487.6
-     - 142.8 / 105.9
+     - 447.3 / 384.0
+     - 167.8 / 105.0
+     - 616.4 / 578.4
+     - 75.4 / 37.5
    * - sched_in
-     - 899.2 / 899.4
-     - 71.8 / 71.7
-     - 1225.8 / 1225.9
-     - 18.1 / 18.0
+     - 964.6 / 964.9
+     - 65.0 / 64.8
+     - 1268.6 / 1268.8
+     - 15.5 / 15.4
    * - sched_out
-     - 784.0 / 717.2
-     - 226.6 / 160.2
-     - 1190.1 / 1142.3
-     - 117.9 / 78.1
+     - 1075.7 / 1001.0
+     - 190.6 / 127.6
+     - 1313.9 / 1272.8
+     - 86.5 / 47.7
    * - scan_in
-     - 70.1 / 70.4
-     - 100.3 / 100.2
-     - 255.0 / 255.1
-     - 25.3 / 25.1
+     - 84.5 / 84.7
+     - 107.5 / 107.3
+     - 253.3 / 253.4
+     - 36.4 / 36.3
    * - scan_out
-     - 33.2 / 9.1
-     - 230.5 / 206.2
-     - 200.5 / 184.5
-     - 129.0 / 112.9
+     - 67.6 / 43.5
+     - 174.9 / 151.1
+     - 235.4 / 219.7
+     - 86.1 / 70.5
 
-These figures are from the view check of the release 1.1 run (signoff-5,
-the layout of eco1-e). The inputs agree within 0.3 ps. The outputs of the
-model are 16 to 67 ps worse than the flat figures, by the clock path that the flat block's reference
+These figures are from the view check of signoff-eco1-14e on route-14e.
+The inputs agree within 0.3 ps. The outputs of the model are 16 to 75 ps worse
+than the flat figures, by the clock path that the flat block's reference
 register shares with the launching register, which the flat timer credits as
 common path. A top has no such credit against a neighbour's register, so the
 model's figure is the one to hold against. Without that credit the flat
-figures agree with the model's within 2 ps.
+figures agree with the model's within 1 ps.
 
 The shift-mode model is a library of its own at each corner, with the same
 cell name and pins. It holds the arcs of the scan ports and of the
@@ -374,19 +385,23 @@ described length and inversion.
 The 1.3 GHz grade
 -----------------
 
-The block comes in a second grade, ``sayama_txs-1300``, with release 1.1's
-function at 1.3 GHz. It has the same outline, the same pins in the same
+The 1.3 GHz grade has the outline of the 1.2 GHz product, its pins in the same
 places and order, the same reserved M7 bands and the same supply straps, so
-the chip can place either grade at the same site. ``make GRADE=1300 views``
-writes its views into ``build/views-1300`` with the same file names, and
-``make GRADE=1300 gds`` its GDS. What the top changes for the grade:
+the chip can place either product at the same site. ``make GRADE=1300
+ECO=eco2 views`` writes its views into ``build/views-1300-eco2`` with the same
+file names, and ``make GRADE=1300 ECO=eco2 gds`` its GDS.
+
+Software sees two changes, which the grade's interface document states: a
+write to ``REFUSED_LOADS`` or ``LOST_CELLS`` clears that counter (see Counter
+clears there), and ``ID`` reads 0x54585302 (0x54585301 on the 1.2 GHz
+product). What the top changes for the grade:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 (1.2 GHz)
-     - Grade (1.3 GHz)
+     - 1.2 GHz product
+     - 1.3 GHz grade
    * - clk_core, clk_div2, clk_div4 period
      - 833.3, 1,666.6, 3,333.2 ps
      - 769.2, 1,538.4, 3,076.8 ps
@@ -416,7 +431,8 @@ writes its views into ``build/views-1300`` with the same file names, and
      - 2.1667, 1.625, 1.0833 mW
 
 Hold uncertainty stays 8 ps, and the clock trees are built to the same
-insertion: a mean of 380 ps for clk_core and 450 ps for the divided clocks.
+insertion: a mean of 380 ps for clk_core and 450 ps for the divided clocks
+(see Known limitations for the routed figures).
 The grade's top constraints around the model (``sayama_txs_top.sdc`` of its
 views) carry its periods and uncertainties, with the same multicycle paths
 on the divided interfaces.
@@ -424,8 +440,8 @@ on the divided interfaces.
 The grade's own constraints time each scan output against clk_div4, so its
 functional timing model relates those arcs to clk_core like every other arc
 and the top constraints apply the clk_div4 multicycle to them. The view check
-of the grade's release layout (route-1300f, run signoff-7) gives the model's
-worst slack of each port group in the top's wrapper:
+of signoff-1300-14d on route-1300-14d gives the model's worst slack of each
+port group in the top's wrapper:
 
 .. list-table::
    :header-rows: 1
@@ -436,232 +452,113 @@ worst slack of each port group in the top's wrapper:
      - Setup FF (ps)
      - Hold FF (ps)
    * - div_align_in
-     - 84.8
-     - 116.3
-     - 230.0
-     - 48.4
+     - 126.2
+     - 79.7
+     - 242.6
+     - 38.4
    * - lane_out
-     - 28.0
-     - 97.2
-     - 202.1
-     - 40.1
+     - 36.8
+     - 100.7
+     - 214.1
+     - 31.4
    * - pb_cell_in
-     - 451.8
-     - 130.7
-     - 669.4
-     - 50.9
+     - 483.9
+     - 111.2
+     - 688.3
+     - 36.8
    * - pb_req_out
-     - 341.8
-     - 36.7
-     - 556.1
-     - 2.9
+     - 349.9
+     - 41.0
+     - 562.3
+     - 7.6
    * - enq_in
-     - 187.1
-     - 156.4
-     - 416.7
-     - 57.5
+     - 246.1
+     - 121.8
+     - 444.4
+     - 40.3
    * - enq_ready_out
-     - 329.9
-     - 88.2
-     - 490.6
-     - 26.1
+     - 291.4
+     - 62.1
+     - 458.2
+     - 20.7
    * - axil_in
-     - 110.7
-     - 102.7
-     - 419.7
-     - 40.4
+     - 85.9
+     - 140.2
+     - 408.9
+     - 41.2
    * - axil_out
-     - 312.6
-     - 45.6
-     - 500.5
-     - 4.7
+     - 338.9
+     - 45.4
+     - 520.3
+     - 9.1
    * - sched_in
-     - 768.4
-     - 132.4
-     - 1105.5
-     - 44.6
+     - 736.8
+     - 100.6
+     - 1098.9
+     - 31.9
    * - sched_out
-     - 913.5
-     - 97.5
-     - 1169.6
-     - 30.5
+     - 919.7
+     - 108.0
+     - 1178.8
+     - 36.7
    * - scan_in
-     - 63.1
-     - 108.7
-     - 221.2
-     - 39.0
+     - 84.9
+     - 101.3
+     - 229.5
+     - 41.6
    * - scan_out
-     - 1001.2
-     - 90.4
-     - 1235.8
-     - 29.0
+     - 976.5
+     - 85.2
+     - 1213.4
+     - 26.4
 
 Every group meets its budget at both corners. The two smallest margins are
-hold at FF on ``pb_req_out`` (2.9 ps) and ``axil_out`` (4.7 ps), which a top
+hold at FF on ``pb_req_out`` (7.6 ps) and ``axil_out`` (9.1 ps), which a top
 with more than that of clock skew towards the neighbour's register would
-miss. As in release 1.1, the model's outputs read worse than the flat block
-by the common-path credit of its reference register, and the model's figure
-is the one to hold against.
+miss. As on the 1.2 GHz product, the inputs agree with the flat block within
+0.3 ps, and the model's outputs read 26 to 77 ps worse than the flat block by
+the common-path credit of its reference register. The model's figure is the
+one to hold against.
 
-The grade also holds 416 spare cells for later metal-only changes, in 32
-groups of a scan flip-flop (``SDFHx1``), AOI22, OAI22, NAND2, NOR2, NOR3,
-AND2, AND4, OR2, XOR2, INV and BUF with a tie-low cell, named
-``spare_GROUP_KIND``. Their inputs are tied low and their outputs open; the
-spare flip-flops are clocked by clk_core on the tree and are on no scan
+The grade's chains 0, 5 and 10 are each one flop longer than the 1.2 GHz
+product's and have the other inversion. The test program must take each
+product's own ``sayama_txs_chains.txt``.
+
+The grade also holds 416 spare cells for later metal-only changes, none of
+them in use, in 32 groups of a scan flip-flop (``SDFHx1``), AOI22, OAI22,
+NAND2, NOR2, NOR3, AND2, AND4, OR2, XOR2, INV and BUF with a tie-low cell,
+named ``spare_GROUP_KIND``. Their inputs are tied low and their outputs open.
+The spare flip-flops are clocked by clk_core on the tree and are on no scan
 chain.
-
-
-Revision B of the 1.3 GHz grade
--------------------------------
-
-Revision B of the grade (``sayama_txs-1300-eco2``) differs from revision A
-only in metal and vias up to V5. It has the same cells in the same places,
-the same pins, the same LEF and the same reserved M7 bands, so the top sees
-no change at the block's edge and places either revision at the same site.
-``make GRADE=1300 ECO=eco2 views`` writes its views into
-``build/views-1300-eco2`` with the same file names, and ``make GRADE=1300
-ECO=eco2 gds`` its GDS.
-
-Software sees two changes, which the interface document of revision B
-states: a write to ``REFUSED_LOADS`` or ``LOST_CELLS`` clears that counter
-(see Counter clears there), and ``ID`` reads 0x54585302 (0x54585301 on
-revision A and release 1.1).
-
-The revision took three spare flip-flops into the scan chains, so three
-chains are one flop longer and change their inversion:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops (revision A)
-     - Flops (revision B)
-     - Inverting (revision B)
-   * - 7
-     - 508
-     - 509
-     - yes
-   * - 12
-     - 507
-     - 508
-     - no
-   * - 14
-     - 507
-     - 508
-     - no
-
-``sayama_txs_chains.txt`` of the revision's views describes every chain; the
-test program must take the new lengths and inversions.
-
-The revision used 74 of the 384 spare cells (the 32 tie cells aside). Those
-left for a later change, by kind: AND2 23, AND4 24, AOI22 24, BUF 23, INV
-26, NAND2 24, NOR2 27, NOR3 27, OAI22 23, OR2 29, SDFHx1 29, XOR2 31
-(``reports/eco2_9_fix3.rpt``). The groups beside the register slave and the
-two counters (groups 24, 25, 28, 29 and 30) are nearly used up.
-
-The view check of the revision's layout (``make GRADE=1300 ECO=eco2 views``
-in the recording run signoff-1300-eco2a, DEF md5 5e8914f1) gives the model's
-worst slack of each port group in the top's wrapper:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Setup SS (ps)
-     - Hold SS (ps)
-     - Setup FF (ps)
-     - Hold FF (ps)
-   * - div_align_in
-     - 84.2
-     - 116.8
-     - 229.6
-     - 48.8
-   * - lane_out
-     - 27.9
-     - 97.5
-     - 202.1
-     - 40.0
-   * - pb_cell_in
-     - 452.0
-     - 130.6
-     - 669.3
-     - 50.8
-   * - pb_req_out
-     - 339.8
-     - 36.8
-     - 555.2
-     - 2.9
-   * - enq_in
-     - 187.1
-     - 155.9
-     - 416.8
-     - 57.2
-   * - enq_ready_out
-     - 329.4
-     - 88.4
-     - 490.4
-     - 26.1
-   * - axil_in
-     - 111.6
-     - 102.5
-     - 420.0
-     - 40.3
-   * - axil_out
-     - 311.1
-     - 48.4
-     - 499.6
-     - 6.4
-   * - sched_in
-     - 672.9
-     - 132.4
-     - 1068.4
-     - 44.6
-   * - sched_out
-     - 895.4
-     - 97.5
-     - 1160.0
-     - 30.5
-   * - scan_in
-     - 63.1
-     - 105.6
-     - 221.1
-     - 38.7
-   * - scan_out
-     - 1000.3
-     - 91.2
-     - 1235.8
-     - 30.4
-
-Every group meets its budget at both corners. The schedule port's valid and
-first now also reach the REFUSED_LOADS load of revision B, so ``sched_in``
-setup falls from 768.4 ps on revision A to 672.9 ps at SS; the other groups
-lie within 20 ps of revision A's. The smallest margins are hold at FF on
-``pb_req_out`` (2.9 ps) and ``axil_out`` (6.4 ps).
 
 
 Known limitations
 -----------------
 
-- Power and IR drop rest on typical-only SRAM views and are estimates.
-- The clock insertion of each clock varies by about 5 ps from one layout to
-  the next. The figures of this release lie within 5 ps of 380 and 450 ps,
-  the core mean with 0.4 ps to spare.
-- The outputs of the timing model read 16 to 67 ps worse than the flat block,
-  by the common-path credit of the flat block's reference register (see
-  Timing models). The model's figure is the one to hold against.
+- Power, IR drop and every timing figure that includes a memory path rest on
+  the SRAM macros' typical-only views and are estimates. With the kit's own
+  corner ratios the memories' read paths miss setup at SS (see Timing
+  models).
+- The routed insertion departs from the tree's targets by a few picoseconds.
+  At the slow corner in functional mode the means on route-14e are 378.0 ps
+  for clk_core, 450.1 ps for clk_div2 and 449.5 ps for clk_div4, and on
+  route-1300-14d 378.7, 450.0 and 450.7 ps, all within the 5 ps of 380 and
+  450 ps that the implementation plan allows.
+- The outputs of the timing model read worse than the flat block by the
+  common-path credit of the flat block's reference register (see Timing
+  models). The model's figure is the one to hold against.
 - The hand-off constraints come at each corner, since the reference register
   of the port budgets differs between corners. The typical-corner
   constraints and models are written but not timed against anything.
-- No top constraints file is given for shift mode; the shift model needs
-  only scan_clk at the block's pin.
-- On the views of route-3 OpenSTA read other worst slacks than the router's
-  timer in three cases (see Constraints); the difference was not analysed,
-  and OpenSTA was not run on the release views.
-- In functional mode the constraints time the scan outputs against clk_core
-  like the lanes, although they carry no functional data. Each chain ends on
-  a clk_div4 register, and the model's setup slack there at SS is +9.1 ps
-  (flat block +33.2 ps); in release 1.0 it was -11.3 ps.
+- No top constraints file is given for shift mode, since the shift model
+  needs only scan_clk at the block's pin.
+- No timer other than the router's has been run on the views of either
+  product.
+- In functional mode the 1.2 GHz product's constraints time the scan outputs
+  against clk_core like the lanes, although they carry no functional data.
+  Each chain ends on a clk_div4 register, and the model's setup slack there
+  at SS is +43.5 ps (flat block +67.6 ps).
 - The equivalence proof of the routed netlist holds in functional mode only.
-- The sign-off DRC deck checks a share of the die's windows in each run;
-  twelve draws on the release layout checked 231 of the 304 windows, and the
-  73 others, over the macros, were never drawn.
+- The sign-off DRC deck runs on 61 of the die's 304 windows in each run, drawn
+  at random. Each product's layout has been checked in the one draw of its
+  sign-off run, so 243 of its windows are unchecked.
