@@ -192,6 +192,105 @@ record of each run is beside this table.
      - 0
      - 19,561 (cells and macros, the sign-off figure; revision A's cells)
 
+   * - `route-14a`_ (1.2 GHz grade)
+     - working tree after 1fc412e
+     - routed, extracted
+     - -27.3 / not read / not read
+     - not read
+     - met (+5.1 ps)
+     - not kept
+     - 0
+     - not kept (8,038 shift-mode hold buffers)
+
+   * - `route-14b`_ (1.2 GHz grade)
+     - 0932b71
+     - routed, extracted
+     - +21.3 / not read / not read
+     - 0
+     - met (+10.1 ps)
+     - not kept
+     - 0
+     - not kept (the model's AXI input hold at SS 5.6 ps off the flat block)
+
+   * - `route-14c`_ (1.2 GHz grade)
+     - fa7b68c
+     - routed, extracted, GDS
+     - not read by the gate (sign-off: +42.7 ps worst)
+     - 0
+     - met (sign-off: +1.5 ps, shift mode at FF)
+     - not kept
+     - 0
+     - not kept (23 scan enables over the slew limit)
+
+   * - `route-1300-14a`_ (1.3 GHz grade)
+     - 0932b71
+     - routed, extracted, GDS
+     - +20.5 / not read / not read
+     - 0
+     - met (+12.0 ps)
+     - not kept
+     - 0
+     - not kept (clk_core and clk_div4 means out of their bands)
+
+   * - `route-1300-14b`_ (1.3 GHz grade)
+     - c3e1104 with the grade's new tree targets
+     - routed, extracted, GDS
+     - +25.2 / not read / not read
+     - 0
+     - met (+9.8 ps)
+     - not kept
+     - 0
+     - not kept
+
+   * - `route-14d`_ (1.2 GHz grade)
+     - b09c27d
+     - routed, extracted, GDS
+     - +34.7 / +183.7 / +103.6
+     - 0
+     - met (+8.5 ps)
+     - 0 (four gcell edges over the held-back capacity)
+     - 0
+     - not kept (the same 23 scan enables over the slew limit)
+
+   * - `route-1300-14c`_ (1.3 GHz grade)
+     - b09c27d
+     - routed, extracted, GDS
+     - +25.9 / +85.7 / +123.6
+     - 0
+     - met (+10.1 ps)
+     - 0 (eight gcell edges over the held-back capacity)
+     - 0
+     - not kept
+
+   * - `route-14e`_ (1.2 GHz grade, release 1.4)
+     - 5f64e45
+     - routed, extracted, GDS
+     - +28.5 / +187.7 / +111.5
+     - 0
+     - met (+9.9 ps by the gate; +0.9 ps by the sign-off command, shift mode at FF)
+     - 0 (nine gcell edges over the held-back capacity)
+     - 0
+     - 19,246 (cells and macros, 70.1% of the core)
+
+   * - `route-1300-14d`_ (1.3 GHz grade, release 1.4)
+     - 5f64e45
+     - routed, extracted, GDS
+     - +24.8 / +85.6 / +119.8
+     - 0
+     - met (+11.3 ps by the gate; +11.0 ps by the sign-off command)
+     - 0 (one gcell edge over the held-back capacity)
+     - 0
+     - 19,760 (cells and macros, 71.9% of the core)
+
+.. _route-14a: layout_14.rst
+.. _route-14b: layout_14.rst
+.. _route-14c: layout_14.rst
+.. _route-14d: layout_14.rst
+.. _route-14e: layout_14.rst
+.. _route-1300-14a: layout_14.rst
+.. _route-1300-14b: layout_14.rst
+.. _route-1300-14c: layout_14.rst
+.. _route-1300-14d: layout_14.rst
 .. _eco1-e: eco_1.rst
 .. _eco2-s8a: eco_2.rst
 .. _eco2-s8b: eco_2.rst
@@ -393,7 +492,56 @@ later whole runs of each configuration are held to them.
        check of both passed; the four DEFs equal to theirs
      - none
 
+   * - function-eco1-14 (``make ECO=eco1 signoff-function``)
+     - c4128ce's RTL with the locked testbench
+     - lock, design, bench 16 of 16, coverage, mutants 30 of 30 and 18 of
+       20 (three mutants in the clocking unit, caught); the first attempt
+       failed only on the lock's pending rows, which no longer covered a miss
+     - none
+   * - mutants-eco1-seed2 (``--only mutants --seed 2``)
+     - route-14d's sources, b09c27d
+     - 24 of 30 and 19 of 20
+     - mutants (under 85%; seven survivors, listed in `route-14e`_'s record)
+   * - signoff-eco1-14b (``--record``, 1.2 GHz grade)
+     - route-14c, fa7b68c
+     - 27 passed
+     - electrical (23 scan enables over the slew limit at SS)
+   * - signoff-1300-14a (``--record``, 1.3 GHz grade)
+     - route-1300-14a, 0932b71
+     - SIGNOFF PASS, 29 passed; the own clock report failed two means
+     - clock-report (own)
+   * - signoff-eco1-14d (``--record``, 1.2 GHz grade)
+     - route-14d, b09c27d
+     - 27 passed
+     - electrical (the same 23 scan enables)
+   * - signoff-1300-14c (``--record``, 1.3 GHz grade)
+     - route-1300-14c, b09c27d
+     - SIGNOFF PASS, 29 passed; own checks not run (layout superseded)
+     - none
+   * - signoff-eco1-14e (``--record``, 1.2 GHz grade)
+     - route-14e, 5f64e45
+     - SIGNOFF PASS, 28 passed; every own check passed
+     - none
+   * - signoff-1300-14d (``--record``, 1.3 GHz grade)
+     - route-1300-14d, 5f64e45
+     - SIGNOFF PASS, 29 passed; every own check passed
+     - none
+   * - ci-14a (``.ci/run``, clean clone, empty HOME)
+     - c3e1104
+     - passed in 10 minutes
+     - none
+   * - ci-14b (``.ci/run``, clean clone, empty HOME)
+     - 4de6533
+     - passed in 9 minutes
+     - none
+   * - `signoff-11`_ (clean ``make signoff``, both products)
+     - route-14e and route-1300-14d, 4de6533
+     - SIGNOFF PASS for both, 29 and 30 passed, records matched; every
+       own check of both passed; both DEFs equal to the recording runs'
+     - none
+
 .. _signoff-1: signoff_1.rst
+.. _signoff-11: signoff_11.rst
 .. _signoff-2: signoff_2.rst
 .. _signoff-3: signoff_3.rst
 .. _signoff-4: signoff_4.rst

@@ -84,17 +84,19 @@ survivors are mutants 101 and 107, as in every release.
 Why both products are laid out again
 ------------------------------------
 
-The mends add registers and logic to all eight plane stages, the sequencer
-and the clocking unit, and take the clock-source registers into a module of
-their own. Release 1.1 was ECO 1 on release 1.0's routed database, with its
+The mends change logic in all eight plane stages and the sequencer, add ten
+plain clk_core flip-flops to the clocking unit beside the clock roots, and
+take the clock-source registers into a module of their own, which renames
+them. Release 1.1 was ECO 1 on release 1.0's routed database, with its
 placement and clock tree frozen, and revision B a metal-only change of
-revision A with 310 spare cells left. Eight new request paths and the
-clocking unit's ten new flip-flops would take new cells and clock sinks in
-every plane in the first, and a spare flip-flop near each plane in the
-second, beside the macros' timing that the spares could not repair. Each
-product is therefore laid out from synthesis, with the flow of revision A, in
-release 1.1's outline with its pins (``flow/sayama_txs/pins_release_1.1.tcl``).
-The ECO stages and their bad starts stay in ``flow/`` and ``tests/cases/`` and
+revision A with 310 spare cells left. The first would need cells placed in
+every plane and new sinks at the root of the core tree, the second a spare
+flip-flop near the roots for each new register and spare gates in every
+plane. Each product is therefore laid out from synthesis, with the flow of
+revision A, in release 1.1's outline with its pins
+(``flow/sayama_txs/pins_release_1.1.tcl``), so that every change goes
+through the whole flow and its checks at once. The ECO stages and their bad
+starts stay in ``flow/`` and ``tests/cases/`` and
 run at commit c0237d8.
 
 Layouts
