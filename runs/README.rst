@@ -534,6 +534,10 @@ later whole runs of each configuration are held to them.
      - 4de6533
      - passed in 9 minutes
      - none
+   * - ci-14c (``.ci/run``, clean clone, empty HOME)
+     - 9b4fd5d
+     - passed in 9 minutes
+     - none
    * - `signoff-11`_ (clean ``make signoff``, both products)
      - route-14e and route-1300-14d, 4de6533
      - SIGNOFF PASS for both, 29 and 30 passed, records matched; every
